@@ -165,6 +165,8 @@ that the engine's fixed reading order (gate k from partition k mod 8) holds.
 It then clears ``started``, sets ``next`` to 0, and sends the sample there.
 A sample without ``start`` goes to ``next`` like any other. After a core
 reset, samples without ``start`` are dropped until the first group start.
+Dropped samples do not move ``next``, and the first group start after a reset
+never sets ``misaligned``.
 
 A group start at which ``next`` was not 0, or at which empty gates were sent,
 sets the sticky ``misaligned`` bit of the top's status register.
@@ -206,7 +208,10 @@ with it.
 
 Pass 1. The sample's H and V are each rotated by ``-(code[pulse] << 8)``
 (angles in 1/65536 turn, below) and become ``a_h[k]``, ``a_v[k]``. Pass 1
-checks each pulse index against the previous one plus one, modulo 128.
+checks each pulse index against the previous sample's index plus one, modulo
+128. Pass 1 uses each sample's own pulse index, and pass 2 uses ``first + k``.
+A start that arrives after a gate closed itself at 64 samples marks nothing
+short.
 
 Doppler. When pass 1 of a gate has closed and its sums are complete, the
 partition writes its trip-1 entry and finds the mean Doppler phase
@@ -301,7 +306,12 @@ Rotation outputs are gain compensated: ``x_out = (X * 39796) >>> 18``,
 ``y_out = (Y * 39796) >>> 18``, then saturated to the output width
 (39796 is ``floor(65536 / 1.6467602579)``, so the gain never exceeds 1).
 Vectoring gives ``angle = ((Z + 2) >>> 2) mod 65536`` and
-``mag = X >>> 2``, not compensated.
+``mag = X >>> 2``, not compensated. ``Z`` is read as an 18-bit signed value
+for the sign test. A zero vector follows the iterations as written (``d = -1``
+at every step) and gives angle 18183 and magnitude 0. Because the
+compensation rounds toward minus infinity, a rotated component can exceed the
+input's magnitude by one LSB (rotating (1000, 0) by a half turn gives
+(-1001, 0)). The bounds above still hold.
 
 ================== ============ =============
 rotation           input bits   output bits
@@ -391,7 +401,8 @@ The engine reads gate k from partition ``k mod 8`` at address
 ``(k / 8) mod 256`` once that partition's ``bank_done`` count shows it
 stored, and it never holds more beats than its result stage can take. For each
 trip it takes the eight stored words, removes the flag bits from the two
-powers, and computes with the trip's settings (noise ``nh``, ``nv``; offsets
+powers (the floor flags compare the 31-bit power with the 32-bit unsigned
+noise setting), and computes with the trip's settings (noise ``nh``, ``nv``; offsets
 shared by both trips):
 
 ::
@@ -425,7 +436,7 @@ CORDIC gain, 3083 is ``round(10 log10(2) * 32 * 32)``, 16556 is
 ::
 
     n = floor(log2(x))                      # position of the leading one
-    f = ((x << 40) >> n) >> 29 & 2047        # 11 bits below the leading one
+    f = (((x << 40) >> n) >> 29) & 2047       # 11 bits below the leading one
     log2q(x) = (n << 11) + f + LOGC[f >> 6]
 
 with ``LOGC[i] = round(2048 * (log2(1 + (i + 0.5) / 32) - (i + 0.5) / 32))``
@@ -444,7 +455,8 @@ with ``EXPT[i] = round(32768 * 2^(i / 64))``. ``sat16`` saturates to signed
 16 bits, ``usat16`` to 0 to 65535.
 
 The result beats of a gate are sent trip 1 first, and ``gate_seq`` is the
-engine's count of gates read.
+engine's count of gates read. An empty gate is computed like any other, from
+its zero sums, so its moments are not zero. Its ``empty`` flag marks it.
 
 
 Ring
@@ -492,12 +504,13 @@ address         r/w   contents
 0x80            r/w   notch tap 0: bit 2 sign, bits 1:0 magnitude code
 0x81            r/w   notch tap 1
 0x82            r/w   notch tap 2
-0x88            r/w   status: bit 0 ``orphan`` (sticky); a write clears it
+0x88            r/w   status: bit 0 ``orphan`` (sticky); any write clears it
 other           r     0, writes ignored
 =============== ===== =======================================================
 
 After a ring reset the code table is zero and the notch is a bypass
-(tap 0 = 0x2, taps 1 and 2 = 0).
+(tap 0 = 0x2, taps 1 and 2 = 0). The notch registers hold bits 2:0 and read
+back as such.
 
 Top registers (hop 0), 32-bit and 16-bit values little endian:
 
@@ -511,7 +524,7 @@ address         r/w   contents
 0x10, 0x11      r/w   ``z_offset``, signed, 1/32 dB
 0x12, 0x13      r/w   ``zdr_offset``, signed, 1/32 dB
 0x14, 0x15      r/w   ``phidp_offset``, 1/65536 turn
-0x20            r/w   status: bit 0 ``misaligned`` (sticky); a write clears it
+0x20            r/w   status: bit 0 ``misaligned`` (sticky); any write clears it
 other           r     0, writes ignored
 =============== ===== =======================================================
 
