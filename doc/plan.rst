@@ -1,0 +1,140 @@
+LOVAGE-DPE plan
+===============
+
+LOVAGE-DPE estimates the dual-polarization covariances and spectral moments of
+every range gate of a phase-coded weather radar. It serves up to 256 receive
+beams, and the chip has one such block. A corner-turn reader on the west edge
+streams each gate's 64-pulse dwell, eight gates interleaved, one 72-bit sample a
+cycle. Eight identical hardened partitions (``dpe_part``, ``u_part0`` to
+``u_part7``) do the per-sample work for both trips of the phase code, and the
+top level (``lovage_dpe``) distributes the samples, reads the finished sums
+back and turns them into moments, which leave on the east edge as a 128-bit
+result stream. The top also carries the beamformer's 520-bit write bus across
+the block in exactly three cycles.
+
+The block runs at 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C in ASAP7. The
+interface specification gives every port, register and result bit, and this
+document explains how the design meets it.
+
+Data flow
+---------
+
+A gate's samples all go to one partition. The distributor hands the eight
+gates of a group to partitions 0 to 7 in turn, so each partition takes one
+sample every eighth cycle. A partition works in slots of ``SAMPLE_CYCLES``
+cycles (8 by default). In a slot it takes one new sample into pass 1 and
+processes one stored sample of the previous gate in pass 2:
+
+* Pass 1 stores the raw sample in the dwell SRAM, rotates H and V to remove the
+  transmit phase code, and accumulates the first trip's eight sums (two
+  powers, two lag-1 products and the H-V product).
+* When the gate's last sample is in, the trip-1 sums go to the trip-1 bank,
+  and the rotator, in vectoring mode, measures the first trip's mean Doppler
+  phase from its lag-1 sum.
+* Pass 2 reads the dwell back in pulse order, rotates out the first trip's
+  code and Doppler, removes the now-DC first trip with a three-tap
+  pulse-domain notch, rotates the residue by the second trip's code
+  difference and the Doppler back, and accumulates the same eight sums for the
+  second trip.
+
+Each trip's bank is two 256x128 SRAMs, one entry a gate. The engine at the top
+reads every gate's two entries over the bank read path, four 128-bit beats, and
+computes six moments for each trip with a pipelined vectoring CORDIC, a log2
+unit and an exp2 table.
+
+At ``SAMPLE_CYCLES`` = 8 a partition finishes a gate every 512 cycles, so the
+block finishes one every 64 cycles, which is also the engine's budget for a
+gate.
+
+Slot budget
+-----------
+
+A slot needs six rotations (two in pass 1, four in pass 2) and eight complex
+multiply-accumulate operations (four a pass), which is 32 real products. The
+rotator is a CORDIC pipeline of 16 iterations that takes one rotation a cycle,
+so six rotations and the one vectoring a gate needs fit in any slot of 8 cycles
+or more. The CMAC has four real multipliers, so 32 products take exactly 8
+cycles. At ``SAMPLE_CYCLES`` of 11 and 12 three multipliers are enough (33 and
+36 product slots). Values 9 and 10 save nothing, because four multipliers are
+still needed, so only 8, 11 and 12 are chosen.
+
+Number ranges
+-------------
+
+Input components are 16-bit two's complement, so a sample's power is at most
+2^31. The rotator compensates its gain with a factor just below one, so a
+rotation never grows a vector beyond one LSB. A 64-pulse dwell then sums to at
+most 2^37 in pass 1. The notch's coefficient magnitudes add to at most 4, so
+its output is at most four times its input, and a pass-2 power sum reaches at
+most 2^41 - 1 (an alternating full-scale V through taps 1, -2, 1 gives
+2^40.96). The sums are therefore kept at 42 bits. They are stored as 32-bit
+words after a shift of 7 (trip 1) and 11 (trip 2), which leaves bit 31 of the
+two powers free for the gate flags.
+
+Bank read path
+--------------
+
+The engine's read scheduler assumes that every partition answers in exactly 8
+cycles. The path is counted in clock edges from the engine's request
+register:
+
+===== ===============================================
+edge  register
+===== ===============================================
+0     engine request register (spine centre)
+1     request station 0 (spine centre)
+2     request station 1 (at the partition's column)
+3     partition input register
+4     bank SRAM (address and control)
+5     partition output register
+6     column return station (ORs the column's two partitions)
+7     centre return station (ORs the four columns)
+8     engine data register
+===== ===============================================
+
+Every partition sees the same depth, so no padding stations are needed. The
+longest hop is from a column 0 or column 3 return station to the centre
+station, about 280 um along the spine, which a buffered M6 route covers in well
+under a cycle. The SRAM's own clock-to-output (218 ps) and the partition's
+output register leave most of the 941 ps for the OR of the unread beat.
+
+Pass-through
+------------
+
+``pt_in`` enters on the west edge and ``pt_out`` leaves on the east edge,
+three cycles later, through one station in each of the three channels of its
+row. The four segments are a column wide each, about 130 to 141 um of M6 over
+a partition, where the top may place no buffer. An x1 flop into such a segment
+takes about 250 ps with a transition past the limit, so every station drives
+its segment from a strong flop or a buffer beside it in the channel, about
+160 ps. The first segment has 941 - 470 - 30 ps, less setup, from the west
+edge to the first station, and the last has 941 - 425 - 30 ps from the last
+station to the east edge.
+
+Resets and settings
+-------------------
+
+Each reset is synchronized at the top, once for each clock it serves, and then
+reaches its registers through a register stage as a synchronous reset. No
+ASAP7 scan flop has an asynchronous reset, so all other registers are reset
+synchronously. The ring reset has a copy in ``clk`` for the settings and the
+core side of every ring crossing, which keeps a core reset from blocking the
+ring (the design review's R1 case).
+
+Power
+-----
+
+The requirements allow 3% static drop per rail, shared as 1% in a partition
+and 2% at the top, because the drops add. The SRAMs count 1.5 mW
+(256x128) and 1.0 mW (128x64) each for the IR analysis, 6.0 mW a partition
+and 56 mW for the block's 40 SRAMs. The top's M8 and M9 mesh is fed at one VDD
+and one VSS bump site every 50 um on M9.
+
+Scan
+----
+
+Each partition has eight chains in ``clk`` and one in ``ring_clk``. Top chain
+i runs through the top's own registers and then chain i of every partition, so
+a top chain holds about one eighth of the block's ``clk`` flops and stays under
+10,000. Clock gates take ``scan_en`` as their test enable. Only the reset
+synchronizers are kept off the chains.
