@@ -42,10 +42,12 @@ port                dir   bits  clock      meaning
 
 Both streams follow the usual valid/ready rules: a transfer happens on a rising
 edge of ``clk`` where valid and ready are both high, valid never waits for
-ready, and data is held while valid is high and ready is low. ``smp_ready``
-and ``res_valid`` are driven straight from registers, and ``smp_valid`` and
-``res_ready`` are sampled straight into registers, because the neighbours'
-budgets leave no room for logic at these ports.
+ready, and data is held while valid is high and ready is low. ``smp_ready``,
+``res_valid`` and ``res_data`` are driven straight from registers, and
+``smp_valid`` and ``smp_data`` are sampled straight into registers, because
+the neighbours' budgets leave little room for logic at these ports.
+``res_ready`` must act on the same edge, so it passes one gate into the
+result register's valid flags and the clock gate of its data register.
 
 
 Sample format
