@@ -144,8 +144,9 @@ Minimum lengths:
   running. Its core-side copy is then low for at least 38 ``clk`` cycles.
 
 The first transfer after a reset can be offered in the first cycle after the
-reset input rises. It is taken once the synchronized reset has ended, which is
-at most 4 cycles of the reset's own clock later.
+reset input rises. It is taken once the synchronized reset has ended: the
+first sample at the fifth ``clk`` edge after ``rst_n`` rises, and a ring byte
+at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 
 Distributor and group alignment
