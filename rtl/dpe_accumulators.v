@@ -4,8 +4,9 @@ module dpe_accumulators (
     input  wire         acc_valid,
     input  wire         acc_pass,
     input  wire [1:0]   acc_pair,
-    input  wire         acc_first,
-    input  wire         acc_zero,
+    input  wire         next_pass,
+    input  wire [1:0]   next_pair,
+    input  wire         next_first,
     input  wire [41:0]  acc_value0,
     input  wire [41:0]  acc_value1,
     input  wire         trip1_empty,
@@ -23,13 +24,33 @@ module dpe_accumulators (
     wire [335:0] sums1;
     wire [335:0] sums2;
 
-    wire [83:0]  pair_sums = acc_pass ? sums2[84*acc_pair +: 84] : sums1[84*acc_pair +: 84];
-    wire [41:0]  base0 = acc_first ? 42'd0 : pair_sums[41:0];
-    wire [41:0]  base1 = acc_first ? 42'd0 : pair_sums[83:42];
-    wire [41:0]  addend0 = acc_zero ? 42'd0 : acc_value0;
-    wire [41:0]  addend1 = acc_zero ? 42'd0 : acc_value1;
-    wire [41:0]  total0 = base0 + addend0;
-    wire [41:0]  total1 = base1 + addend1;
+    wire [41:0]  total0;
+    wire [41:0]  total1;
+
+    // The pair for the next cycle is read a cycle early, so that only the add
+    // remains in the accumulation cycle. A pair written in this cycle (the two
+    // halves of the powers with three multipliers) is taken from the adder.
+    wire [83:0] next_sums = next_pass ? sums2[84*next_pair +: 84] : sums1[84*next_pair +: 84];
+    wire        same_pair = acc_valid && acc_pass == next_pass && acc_pair == next_pair;
+
+    reg [41:0] base0;
+    reg [41:0] base1;
+
+    always @(posedge clk) begin
+        if (next_first) begin
+            base0 <= 42'd0;
+            base1 <= 42'd0;
+        end else if (same_pair) begin
+            base0 <= total0;
+            base1 <= total1;
+        end else begin
+            base0 <= next_sums[41:0];
+            base1 <= next_sums[83:42];
+        end
+    end
+
+    assign total0 = base0 + acc_value0;
+    assign total1 = base1 + acc_value1;
 
     genvar j;
     generate

@@ -20,8 +20,9 @@ module dpe_cmac #(
     output reg         acc_valid,
     output reg         acc_pass,
     output reg  [1:0]  acc_pair,
-    output reg         acc_first,
-    output reg         acc_zero,
+    output wire        next_pass,
+    output wire [1:0]  next_pair,
+    output wire        next_first,
     output reg  [41:0] acc_value0,
     output reg  [41:0] acc_value1
 );
@@ -68,6 +69,9 @@ module dpe_cmac #(
     wire       is_lag_v = op_index == lag_v_index;
     wire [1:0] pair = POWER_SPLIT ? (is_power ? 2'd0 : op_index[1:0] - 2'd1) : op_index[1:0];
     wire       first = op_first & ~is_power_second;
+
+    // The first lag product of a gate has no earlier sample. It is cleared at
+    // the operands, which keeps a wide gate out of the accumulation cycle.
     wire       zero = first & (is_lag_h | is_lag_v);
 
     wire [39:0] current_h = op_pass ? current_h2 : current_h1;
@@ -88,19 +92,16 @@ module dpe_cmac #(
     reg       stage0_pass;
     reg [1:0] stage0_pair;
     reg       stage0_first;
-    reg       stage0_zero;
     reg       stage0_power;
     reg       stage1_valid;
     reg       stage1_pass;
     reg [1:0] stage1_pair;
     reg       stage1_first;
-    reg       stage1_zero;
     reg       stage1_power;
     reg       stage2_valid;
     reg       stage2_pass;
     reg [1:0] stage2_pair;
     reg       stage2_first;
-    reg       stage2_zero;
     reg       stage2_power;
 
     always @(posedge clk) begin
@@ -121,23 +122,22 @@ module dpe_cmac #(
         stage0_pass <= op_pass;
         stage0_pair <= pair;
         stage0_first <= first;
-        stage0_zero <= zero;
         stage0_power <= is_power;
         stage1_pass <= stage0_pass;
         stage1_pair <= stage0_pair;
         stage1_first <= stage0_first;
-        stage1_zero <= stage0_zero;
         stage1_power <= stage0_power;
         stage2_pass <= stage1_pass;
         stage2_pair <= stage1_pair;
         stage2_first <= stage1_first;
-        stage2_zero <= stage1_zero;
         stage2_power <= stage1_power;
         acc_pass <= stage2_pass;
         acc_pair <= stage2_pair;
-        acc_first <= stage2_first;
-        acc_zero <= stage2_zero;
     end
+
+    assign next_pass = stage2_pass;
+    assign next_pair = stage2_pair;
+    assign next_first = stage2_first;
 
     generate
         if (POWER_SPLIT) begin : three_multipliers
@@ -170,11 +170,11 @@ module dpe_cmac #(
                     operand_a2 <= u_im;
                     operand_b2 <= u_im_wide;
                 end else begin
-                    operand_a0 <= w_re;
+                    operand_a0 <= zero ? 20'd0 : w_re;
                     operand_b0 <= u_re_wide + u_im_wide;
-                    operand_a1 <= u_re;
+                    operand_a1 <= zero ? 20'd0 : u_re;
                     operand_b1 <= -(w_im_wide + w_re_wide);
-                    operand_a2 <= u_im;
+                    operand_a2 <= zero ? 20'd0 : u_im;
                     operand_b2 <= w_re_wide - w_im_wide;
                 end
             end
@@ -212,13 +212,13 @@ module dpe_cmac #(
             reg [19:0] operand_b3;
 
             always @(posedge clk) begin
-                operand_a0 <= u_re;
+                operand_a0 <= zero ? 20'd0 : u_re;
                 operand_b0 <= is_power ? u_re : w_re;
-                operand_a1 <= u_im;
+                operand_a1 <= zero ? 20'd0 : u_im;
                 operand_b1 <= is_power ? u_im : w_im;
-                operand_a2 <= is_power ? w_re : u_im;
+                operand_a2 <= zero ? 20'd0 : (is_power ? w_re : u_im);
                 operand_b2 <= w_re;
-                operand_a3 <= is_power ? w_im : u_re;
+                operand_a3 <= zero ? 20'd0 : (is_power ? w_im : u_re);
                 operand_b3 <= w_im;
             end
 

@@ -14,6 +14,7 @@ module dpe_doppler (
 );
 
     reg        loaded;
+    reg        measured;
     reg        shifted;
     reg        half;
     reg [42:0] sum_re;
@@ -23,11 +24,13 @@ module dpe_doppler (
     always @(posedge clk) begin
         if (!rst_n) begin
             loaded <= 1'b0;
+            measured <= 1'b0;
             shifted <= 1'b0;
             pending <= 1'b0;
         end else begin
             loaded <= load;
-            shifted <= loaded;
+            measured <= loaded;
+            shifted <= measured;
             if (shifted) begin
                 pending <= 1'b1;
             end else if (issue) begin
@@ -44,10 +47,20 @@ module dpe_doppler (
         end
     end
 
-    // Smallest shift that brings the larger magnitude under 2^17
+    // Smallest shift that brings the larger magnitude under 2^17. The
+    // magnitudes are registered before the leading-one search.
     wire [42:0] magnitude_re = sum_re[42] ? -sum_re : sum_re;
     wire [42:0] magnitude_im = sum_im[42] ? -sum_im : sum_im;
-    wire [42:0] magnitude = magnitude_re | magnitude_im;
+
+    wire [42:0] larger_bits = magnitude_re | magnitude_im;
+
+    reg [42:17] magnitude;
+
+    always @(posedge clk) begin
+        if (loaded) begin
+            magnitude <= larger_bits[42:17];
+        end
+    end
 
     reg [4:0] needed;
     integer bit_index;
@@ -62,7 +75,7 @@ module dpe_doppler (
     end
 
     always @(posedge clk) begin
-        if (loaded) begin
+        if (measured) begin
             shift <= needed;
         end
     end

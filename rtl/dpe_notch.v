@@ -32,23 +32,13 @@ module dpe_notch (
         end
     endfunction
 
-    function [19:0] filter;
-        input [17:0] current;
-        input [17:0] previous;
-        input [17:0] older;
-        input [2:0]  weight0;
-        input [2:0]  weight1;
-        input [2:0]  weight2;
-        reg   [20:0] term0;
-        reg   [20:0] term1;
-        reg   [20:0] term2;
+    // Sum of the weighted taps, halved
+    function [19:0] total;
+        input [62:0] terms;
         reg   [21:0] sum;
         begin
-            term0 = weighted(current, weight0, 1'b0);
-            term1 = weighted(previous, weight1, 1'b1);
-            term2 = weighted(older, weight2, 1'b0);
-            sum = {term0[20], term0} + {term1[20], term1} + {term2[20], term2};
-            filter = sum[20:1];
+            sum = {terms[20], terms[20:0]} + {terms[41], terms[41:21]} + {terms[62], terms[62:42]};
+            total = sum[20:1];
         end
     endfunction
 
@@ -62,19 +52,38 @@ module dpe_notch (
     wire [35:0] previous = first ? sample : (strobe_h ? history1_h : history1_v);
     wire [35:0] older = first ? sample : (strobe_h ? history2_h : history2_v);
 
-    wire [19:0] filtered_x = filter(sample[17:0], previous[17:0], older[17:0], tap0, tap1, tap2);
-    wire [19:0] filtered_y = filter(sample[35:18], previous[35:18], older[35:18], tap0, tap1, tap2);
-
     always @(posedge clk) begin
         if (strobe_h) begin
-            out_h <= {filtered_y, filtered_x};
             history1_h <= sample;
             history2_h <= previous;
         end
         if (strobe_v) begin
-            out_v <= {filtered_y, filtered_x};
             history1_v <= sample;
             history2_v <= previous;
+        end
+    end
+
+    // Weighted taps, then their sum a cycle later
+    reg [62:0] terms_x;
+    reg [62:0] terms_y;
+    reg        sum_h;
+    reg        sum_v;
+
+    always @(posedge clk) begin
+        sum_h <= strobe_h;
+        sum_v <= strobe_v;
+        if (strobe_h || strobe_v) begin
+            terms_x <= {weighted(older[17:0], tap2, 1'b0), weighted(previous[17:0], tap1, 1'b1), weighted(sample[17:0], tap0, 1'b0)};
+            terms_y <= {weighted(older[35:18], tap2, 1'b0), weighted(previous[35:18], tap1, 1'b1), weighted(sample[35:18], tap0, 1'b0)};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sum_h) begin
+            out_h <= {total(terms_y), total(terms_x)};
+        end
+        if (sum_v) begin
+            out_v <= {total(terms_y), total(terms_x)};
         end
     end
 

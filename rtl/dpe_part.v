@@ -277,8 +277,9 @@ module dpe_part #(
     wire        acc_valid;
     wire        acc_pass;
     wire [1:0]  acc_pair;
-    wire        acc_first;
-    wire        acc_zero;
+    wire        next_pass;
+    wire [1:0]  next_pair;
+    wire        next_first;
     wire [41:0] acc_value0;
     wire [41:0] acc_value1;
     wire [255:0] trip1_words;
@@ -300,8 +301,9 @@ module dpe_part #(
         .acc_valid  (acc_valid),
         .acc_pass   (acc_pass),
         .acc_pair   (acc_pair),
-        .acc_first  (acc_first),
-        .acc_zero   (acc_zero),
+        .next_pass  (next_pass),
+        .next_pair  (next_pair),
+        .next_first (next_first),
         .acc_value0 (acc_value0),
         .acc_value1 (acc_value1)
     );
@@ -311,8 +313,9 @@ module dpe_part #(
         .acc_valid       (acc_valid),
         .acc_pass        (acc_pass),
         .acc_pair        (acc_pair),
-        .acc_first       (acc_first),
-        .acc_zero        (acc_zero),
+        .next_pass       (next_pass),
+        .next_pair       (next_pair),
+        .next_first      (next_first),
         .acc_value0      (acc_value0),
         .acc_value1      (acc_value1),
         .trip1_empty     (trip1_empty),

@@ -6,7 +6,7 @@ module dpe_part_link (
     input  wire        din_skip,
     input  wire [71:0] din_data,
     output reg         din_credit,
-    output wire        head_valid,
+    output reg         head_valid,
     output wire        head_skip,
     output wire [71:0] head_data,
     input  wire        head_pop,
@@ -67,18 +67,24 @@ module dpe_part_link (
         end
     end
 
+    // Head register. The slot decision sees the FIFO a cycle late, which is
+    // harmless because it decides once a slot and pops take effect next cycle.
     reg [72:0] head;
 
-    always @(*) begin
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else begin
+            head_valid <= count != 3'd0;
+        end
         case (read_pointer)
-            2'd0:    head = entry0;
-            2'd1:    head = entry1;
-            2'd2:    head = entry2;
-            default: head = entry3;
+            2'd0:    head <= entry0;
+            2'd1:    head <= entry1;
+            2'd2:    head <= entry2;
+            default: head <= entry3;
         endcase
     end
 
-    assign head_valid = count != 3'd0;
     assign head_skip = head[72];
     assign head_data = head[71:0];
 

@@ -13,17 +13,17 @@ module dpe_part_sequencer #(
     input  wire        head_valid,
     input  wire        head_skip,
     input  wire [71:0] head_data,
-    output wire        head_pop,
-    output wire        gate_opened,
-    output wire        orphan,
+    output reg         head_pop,
+    output reg         gate_opened,
+    output reg         orphan,
 
     output reg  [6:0]  code_addr,
     input  wire [7:0]  code_data,
 
-    output wire        dwell_write,
+    output reg         dwell_write,
     output wire [6:0]  dwell_write_addr,
     output reg  [63:0] pass1_sample,
-    output wire        dwell_read,
+    output reg         dwell_read,
     output wire [6:0]  dwell_read_addr,
 
     output reg  [2:0]  rotate_source,
@@ -37,25 +37,25 @@ module dpe_part_sequencer #(
     input  wire        angle_half,
     input  wire [15:0] angle,
 
-    output wire        notch_h,
-    output wire        notch_v,
-    output wire        notch_first,
+    output reg         notch_h,
+    output reg         notch_v,
+    output reg         notch_first,
 
-    output wire        capture_h1,
-    output wire        capture_v1,
-    output wire        capture_h2,
-    output wire        capture_v2,
-    output wire        op_valid,
-    output wire        op_pass,
+    output reg         capture_h1,
+    output reg         capture_v1,
+    output reg         capture_h2,
+    output reg         capture_v2,
+    output reg         op_valid,
+    output reg         op_pass,
     output reg  [2:0]  op_index,
-    output wire        op_first,
+    output reg         op_first,
 
-    output wire        trip1_store,
+    output reg         trip1_store,
     output wire        trip1_empty,
     output wire        trip1_seq_error,
     output wire        trip1_short,
     output wire        trip1_half,
-    output wire        trip2_store,
+    output reg         trip2_store,
     output wire        trip2_empty,
     output wire        trip2_settings
 );
@@ -65,8 +65,9 @@ module dpe_part_sequencer #(
     localparam [3:0] LAST_PHASE = LAST[3:0];
 
     // Unit latencies, from the cycle an operand is presented. They must be
-    // changed together with the pipelines of dpe_cordic and dpe_cmac.
+    // changed together with the pipelines of dpe_cordic, dpe_notch and dpe_cmac.
     localparam CORDIC_LATENCY = 21;
+    localparam NOTCH_LATENCY = 2;
     localparam MAC_LATENCY = 5;
     localparam OPS = (S >= 11) ? 5 : 4;
 
@@ -92,7 +93,7 @@ module dpe_part_sequencer #(
     localparam EVENT_PASS1_OP = EVENT_PASS1_CAPTURE + 2;
     localparam EVENT_PASS1_STORE = EVENT_PASS1_OP + OPS - 1 + MAC_LATENCY;
     localparam EVENT_NOTCH = PHASE_STEP2 + CORDIC_LATENCY;
-    localparam EVENT_STEP4 = EVENT_NOTCH + 1 + (STEP4 + S - (EVENT_NOTCH + 1) % S) % S;
+    localparam EVENT_STEP4 = EVENT_NOTCH + NOTCH_LATENCY + (STEP4 + S - (EVENT_NOTCH + NOTCH_LATENCY) % S) % S;
     localparam EVENT_PASS2_CAPTURE = EVENT_STEP4 + CORDIC_LATENCY;
     localparam EVENT_PASS2_OP = EVENT_PASS2_CAPTURE + 2;
     localparam EVENT_PASS2_STORE = EVENT_PASS2_OP + OPS - 1 + MAC_LATENCY;
@@ -167,9 +168,18 @@ module dpe_part_sequencer #(
     wire take_last = take_sample & (gate_count == 7'd63);
     wire gate_closes = take_close | take_empty | take_last;
 
-    assign head_pop = decide & (take_empty | take_open | take_sample | take_orphan);
-    assign gate_opened = decide & (take_open | take_empty);
-    assign orphan = decide & take_orphan;
+    // Link bookkeeping follows the decision a cycle later
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_pop <= 1'b0;
+            gate_opened <= 1'b0;
+            orphan <= 1'b0;
+        end else begin
+            head_pop <= decide & (take_empty | take_open | take_sample | take_orphan);
+            gate_opened <= decide & (take_open | take_empty);
+            orphan <= decide & take_orphan;
+        end
+    end
 
     // Pass-2 choice
     wire        next_empty = held_empty[pass2_next];
@@ -323,7 +333,6 @@ module dpe_part_sequencer #(
     end
 
     // Slot operands: pass-1 sample and dwell addresses
-    reg [6:0] write_pulse;
     reg [6:0] write_addr;
     reg [6:0] read_addr;
     reg [6:0] pulse_now;
@@ -332,7 +341,6 @@ module dpe_part_sequencer #(
     always @(posedge clk) begin
         if (decide) begin
             pass1_sample <= head_data[63:0];
-            write_pulse <= head_pulse;
             write_addr <= {gate_half, gate_count[5:0]};
             read_addr <= {run_half, run_k[5:0]};
             pulse_now <= run_first + run_k;
@@ -341,20 +349,32 @@ module dpe_part_sequencer #(
         end
     end
 
-    assign dwell_write = phase == 4'd0 && token1_sample[0];
+    // Dwell write in phase 0 and read in phase 1, with registered enables
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dwell_write <= 1'b0;
+            dwell_read <= 1'b0;
+        end else begin
+            dwell_write <= decide & (take_open | take_sample);
+            dwell_read <= phase == 4'd0 && token2_sample[0];
+        end
+    end
+
     assign dwell_write_addr = write_addr;
-    assign dwell_read = phase == 4'd1 && token2_sample[0];
     assign dwell_read_addr = read_addr;
 
-    // Code lookups in phases 0, 1 and 2
+    // Code lookups in phases 0, 1 and 2. The address is registered a phase
+    // ahead, because the table read is a 128-to-1 mux on its own.
     reg [7:0] code_before;
 
-    always @(*) begin
-        case (phase)
-            4'd0:    code_addr = write_pulse;
-            4'd1:    code_addr = pulse_now;
-            default: code_addr = pulse_before;
-        endcase
+    always @(posedge clk) begin
+        if (decide) begin
+            code_addr <= head_pulse;
+        end else if (phase == 4'd0) begin
+            code_addr <= pulse_now;
+        end else if (phase == 4'd1) begin
+            code_addr <= pulse_before;
+        end
     end
 
     always @(posedge clk) begin
@@ -406,16 +426,25 @@ module dpe_part_sequencer #(
         end
     end
 
-    // Notch
-    assign notch_h = on_phase(phase, EVENT_NOTCH) && token2_sample[EVENT_NOTCH / S];
-    assign notch_v = on_phase(phase, EVENT_NOTCH + 1) && token2_sample[(EVENT_NOTCH + 1) / S];
-    assign notch_first = notch_h ? token2_first[EVENT_NOTCH / S] : token2_first[(EVENT_NOTCH + 1) / S];
+    // Event strobes are decoded a cycle early and registered, to keep the
+    // phase compare off the wide enables they drive. This is exact because
+    // tokens only shift at a decision: token[(E - 1) / S] in cycle E - 1 is
+    // the token that token[E / S] shows in cycle E.
+    localparam STAGE_STORE1 = EVENT_PASS1_STORE / S;
+    localparam STAGE_STORE2 = EVENT_PASS2_STORE / S;
 
-    // Rotated samples into the CMAC
-    assign capture_h1 = on_phase(phase, EVENT_PASS1_CAPTURE) && token1_sample[EVENT_PASS1_CAPTURE / S];
-    assign capture_v1 = on_phase(phase, EVENT_PASS1_CAPTURE + 1) && token1_sample[(EVENT_PASS1_CAPTURE + 1) / S];
-    assign capture_h2 = on_phase(phase, EVENT_PASS2_CAPTURE) && token2_sample[EVENT_PASS2_CAPTURE / S];
-    assign capture_v2 = on_phase(phase, EVENT_PASS2_CAPTURE + 1) && token2_sample[(EVENT_PASS2_CAPTURE + 1) / S];
+    function early;
+        input [3:0]      current;
+        input integer    event_cycle;
+        input [DEPTH2-1:0] tokens;
+        begin
+            early = on_phase(current, event_cycle - 1) && tokens[(event_cycle - 1) / S];
+        end
+    endfunction
+
+    wire [DEPTH2-1:0] tokens1_sample = {{(DEPTH2-DEPTH1){1'b0}}, token1_sample};
+    wire [DEPTH2-1:0] tokens1_first = {{(DEPTH2-DEPTH1){1'b0}}, token1_first};
+    wire [DEPTH2-1:0] tokens1_close = {{(DEPTH2-DEPTH1){1'b0}}, token1_close};
 
     // CMAC operations
     wire [OPS-1:0] fire1;
@@ -426,38 +455,61 @@ module dpe_part_sequencer #(
     genvar j;
     generate
         for (j = 0; j < OPS; j = j + 1) begin : operation
-            assign fire1[j] = on_phase(phase, EVENT_PASS1_OP + j) && token1_sample[(EVENT_PASS1_OP + j) / S];
-            assign fire2[j] = on_phase(phase, EVENT_PASS2_OP + j) && token2_sample[(EVENT_PASS2_OP + j) / S];
-            assign first1[j] = fire1[j] & token1_first[(EVENT_PASS1_OP + j) / S];
-            assign first2[j] = fire2[j] & token2_first[(EVENT_PASS2_OP + j) / S];
+            assign fire1[j] = early(phase, EVENT_PASS1_OP + j, tokens1_sample);
+            assign fire2[j] = early(phase, EVENT_PASS2_OP + j, token2_sample);
+            assign first1[j] = fire1[j] & early(phase, EVENT_PASS1_OP + j, tokens1_first);
+            assign first2[j] = fire2[j] & early(phase, EVENT_PASS2_OP + j, token2_first);
         end
     endgenerate
 
-    assign op_valid = |{fire1, fire2};
-    assign op_pass = |fire2;
-    assign op_first = |{first1, first2};
-
-    integer n;
+    reg [2:0] fire_index;
+    integer   n;
 
     always @(*) begin
-        op_index = 3'd0;
+        fire_index = 3'd0;
         for (n = 0; n < OPS; n = n + 1) begin
             if (fire1[n] || fire2[n]) begin
-                op_index = n[2:0];
+                fire_index = n[2:0];
             end
         end
     end
 
-    // Stored entries
-    localparam STAGE_STORE1 = EVENT_PASS1_STORE / S;
-    localparam STAGE_STORE2 = EVENT_PASS2_STORE / S;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            notch_h <= 1'b0;
+            notch_v <= 1'b0;
+            capture_h1 <= 1'b0;
+            capture_v1 <= 1'b0;
+            capture_h2 <= 1'b0;
+            capture_v2 <= 1'b0;
+            op_valid <= 1'b0;
+            trip1_store <= 1'b0;
+            trip2_store <= 1'b0;
+        end else begin
+            notch_h <= early(phase, EVENT_NOTCH, token2_sample);
+            notch_v <= early(phase, EVENT_NOTCH + 1, token2_sample);
+            capture_h1 <= early(phase, EVENT_PASS1_CAPTURE, tokens1_sample);
+            capture_v1 <= early(phase, EVENT_PASS1_CAPTURE + 1, tokens1_sample);
+            capture_h2 <= early(phase, EVENT_PASS2_CAPTURE, token2_sample);
+            capture_v2 <= early(phase, EVENT_PASS2_CAPTURE + 1, token2_sample);
+            op_valid <= |{fire1, fire2};
+            trip1_store <= early(phase, EVENT_PASS1_STORE, tokens1_close);
+            trip2_store <= early(phase, EVENT_PASS2_STORE, token2_last);
+        end
+    end
 
-    assign trip1_store = on_phase(phase, EVENT_PASS1_STORE) && token1_close[STAGE_STORE1];
+    always @(posedge clk) begin
+        notch_first <= on_phase(phase, EVENT_NOTCH - 1) ? token2_first[(EVENT_NOTCH - 1) / S] : token2_first[EVENT_NOTCH / S];
+        op_pass <= |fire2;
+        op_first <= |{first1, first2};
+        op_index <= fire_index;
+    end
+
+    // Stored entries
     assign trip1_empty = token1_empty[STAGE_STORE1];
     assign trip1_seq_error = token1_seq_error[STAGE_STORE1];
     assign trip1_short = token1_short[STAGE_STORE1];
     assign trip1_half = token1_half[STAGE_STORE1];
-    assign trip2_store = on_phase(phase, EVENT_PASS2_STORE) && token2_last[STAGE_STORE2];
     assign trip2_empty = token2_empty[STAGE_STORE2];
     assign trip2_settings = marked_settings[STAGE_STORE2];
 
