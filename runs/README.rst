@@ -1,0 +1,31 @@
+Runs
+====
+
+One line for every run that decided something. Figures are from the run's own
+reports: WNS and TNS at SS for setup, hold at FF, both with ideal clocks
+before the clock tree. Area is the standard-cell area without macros. A figure
+that rests on the typical-only SRAM view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - part-place-1
+     - ``dpe_part``
+     - placement
+     - -109.6
+     - -6,901
+     - -4.8
+     - not routed
+     - not routed
+     - 6,764
+     - ``part_place_1.rst``
