@@ -167,6 +167,7 @@ module dpe_part_sequencer #(
     wire take_orphan = head_valid & ~head_skip & ~head_start & ~gate_open;
     wire take_last = take_sample & (gate_count == 7'd63);
     wire gate_closes = take_close | take_empty | take_last;
+    wire [6:0] closing_length = take_close ? gate_count : (take_empty ? 7'd0 : 7'd64);
 
     // Link bookkeeping follows the decision a cycle later
     always @(posedge clk) begin
@@ -248,16 +249,27 @@ module dpe_part_sequencer #(
         end
     end
 
+    // Each half is written through a fixed slice. Yosys reads an indexed
+    // part-select target as a shift by a negative amount, and Verilator gets
+    // that wrong in the netlist that Yosys writes back.
     always @(posedge clk) begin
         if (angle_valid) begin
-            held_phi[16*angle_half +: 16] <= angle;
+            if (angle_half) begin
+                held_phi[31:16] <= angle;
+            end else begin
+                held_phi[15:0] <= angle;
+            end
         end
 
         if (decide) begin
             if (take_open) begin
                 gate_pulse <= head_pulse;
                 gate_seq_error <= 1'b0;
-                held_first[7*gate_half +: 7] <= head_pulse;
+                if (gate_half) begin
+                    held_first[13:7] <= head_pulse;
+                end else begin
+                    held_first[6:0] <= head_pulse;
+                end
             end
             if (take_sample) begin
                 gate_pulse <= head_pulse;
@@ -265,7 +277,11 @@ module dpe_part_sequencer #(
             end
             if (gate_closes) begin
                 held_empty[gate_half] <= take_empty;
-                held_length[7*gate_half +: 7] <= take_close ? gate_count : (take_empty ? 7'd0 : 7'd64);
+                if (gate_half) begin
+                    held_length[13:7] <= closing_length;
+                end else begin
+                    held_length[6:0] <= closing_length;
+                end
             end
 
             if (pass2_run) begin
