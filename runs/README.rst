@@ -29,3 +29,13 @@ that rests on the typical-only SRAM view is an estimate.
      - not routed
      - 6,764
      - ``part_place_1.rst``
+   * - top-place-1
+     - ``lovage_dpe``
+     - placement
+     - +103.4
+     - 0
+     - +5.3
+     - not routed
+     - not routed
+     - 4,973
+     - ``top_place_1.rst``
