@@ -38,8 +38,9 @@ They are left free, and ``3_place_units.rpt`` records where they went::
 
 An earlier placement of this netlist missed by 603 ps on the path from the
 register file's noise settings at the west end to the engine's noise
-subtraction at the centre. Placing the stations first and leaving the units
-free shortened it.
+subtraction at the centre. Between that run and this one the stations were
+placed first and the unit regions were dropped. Which of the two changes
+recovered the path was not measured separately.
 
 Result
 ------
