@@ -71,6 +71,53 @@ most 2^41 - 1 (an alternating full-scale V through taps 1, -2, 1 gives
 words after a shift of 7 (trip 1) and 11 (trip 2), which leaves bit 31 of the
 two powers free for the gate flags.
 
+Sizes
+-----
+
+The first synthesis (run part-place-1) put the partition at twice the
+requirements' estimate, so the planned size was corrected rather than padded
+or cut:
+
+============================== ============ ===================================
+unit                           estimate     first synthesis (generic cells)
+============================== ============ ===================================
+rotator (16-stage CORDIC)      4,000        about 11,000
+CMAC (four 20-bit multipliers) 5,000        about 12,800 with its glue
+code table and notch           3,500        about 5,900
+partition, synthesized         21,000       42,026 ASAP7 cells
+partition, as placed           25,000       about 54,000 before chain stitching
+top, synthesized               16,000       22,731 ASAP7 cells
+============================== ============ ===================================
+
+``SAMPLE_CYCLES`` = 12 saves 3.7% of the partition's cells (40,470) and costs
+a third of the throughput, so the value stays at 8. The locked planned sizes
+(50,000 a partition, 32,000 at the top) hold both levels with margin.
+
+Floorplan
+---------
+
+The partition's core is its synthesized cell area (5,678 um2) plus its SRAMs
+(4 x 1,404.5 + 361.2 = 5,979 um2) at 54% starting utilization, 21,587 um2.
+Its shape follows from the block's: four columns of width W, three 12 um
+channels and two 8 um edge strips make the block ``4W + 52`` um wide, and two
+rows of height H with a 40 um spine make it ``2H + 40`` um tall, so a 2:1
+outline needs ``W = H + 7`` um. That gives a core of 150.66 x 143.64 um
+(266 row pairs, so a mirrored copy keeps its rail order) and a partition die
+of 151.74 x 144.72 um.
+
+At the top, a column pitch of 151.74 + 12 um rounded down to the M5 track
+grid is 163.728 um, which leaves 11.988 um channels. The die is then
+659.88 x 329.94 um, with a 40.5 um spine (a whole row pair) and edge strips of
+8.448 and 8.508 um. The spine's own logic needs only about 8 um, but about 670
+nets cross it just west of the centre, which need about 37 um of M4 and M6 at
+half their tracks.
+
+Inside a partition the four bank SRAMs stand along the far edge in two facing
+pairs (MY and R0, pins toward a 12 um lane), the dwell SRAM is in the far
+corner, and the logic fills the band along the pin edge, where all 257 signal
+pins sit on M5. The north row is placed as drawn and the south row mirrored
+(MX), so both rows face the spine with their pins.
+
 Bank read path
 --------------
 
