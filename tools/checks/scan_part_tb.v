@@ -1,0 +1,66 @@
+// Scan shift through the partition's nine chains
+`timescale 1ns / 1ps
+
+module scan_part_tb;
+
+    reg        clk = 1'b0;
+    reg  [8:0] scan_in;
+    wire [8:0] scan_out;
+    integer    cycles;
+    integer    burst;
+    integer    cycle;
+    integer    seed;
+    integer    trace;
+    reg [1023:0] trace_file;
+
+    // Both clocks shift at 10 ns with every other input held
+    always #5 clk = ~clk;
+
+    dpe_part dut (
+        .clk            (clk),
+        .ring_clk       (clk),
+        .rst_n          (1'b0),
+        .cfg_rst_n      (1'b0),
+        .ring_rst_n     (1'b0),
+        .din_valid      (1'b0),
+        .din_skip       (1'b0),
+        .din_data       (72'd0),
+        .din_credit     (),
+        .brd_req_valid  (1'b0),
+        .brd_req_addr   (8'd0),
+        .brd_req_sel    (2'd0),
+        .brd_data       (),
+        .bank_done      (),
+        .ring_in_valid  (1'b0),
+        .ring_in_data   (8'd0),
+        .ring_out_valid (),
+        .ring_out_data  (),
+        .scan_en        (1'b1),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // One line a cycle: the bits sent and the bits seen, chain 8 first. A random
+    // burst is followed by zeros, so that only the burst's flops toggle.
+    initial begin
+        if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("trace=%s", trace_file)) begin
+            $fatal(1, "scan_part_tb: give +cycles=N and +trace=FILE");
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("burst=%d", burst)) begin
+            burst = 64;
+        end
+        trace = $fopen(trace_file, "w");
+        for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+            @(negedge clk);
+            scan_in = cycle < burst ? $random(seed) : 9'd0;
+            $fwrite(trace, "shift %b %b\n", scan_in, scan_out);
+        end
+        $fclose(trace);
+        $display("scan_part_tb: %0d cycles shifted", cycles);
+        $finish;
+    end
+
+endmodule
