@@ -65,7 +65,8 @@
       "+test=realign",
       "+test=pulse_index",
       "+test=settings_mid",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=short_gates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -607,6 +607,12 @@ module lovage_dpe_tb;
 
     last_beat_cycle = cycle;
     last_progress = cycle;
+
+    // A gate's results can only follow its last sample
+    gate = epoch_beats / 2;
+    if (!gate_closed.exists(gate) || !gate_closed[gate])
+      fail($sformatf("result beat for gate %0d came before the gate's last sample was taken", gate));
+
     if (expect_queue.size() == 0) begin
       fail($sformatf("unexpected result beat gate_seq %0d trip %0d", got[127:112], got[111] + 1));
       beats_bad++;
@@ -616,7 +622,6 @@ module lovage_dpe_tb;
     segment = expect_segment.pop_front();
     want = case_line[beat_line[index]][127:0];
     want[127:112] = want[127:112] + 16'(beat_advance[index]);
-    gate = epoch_beats / 2;
     trip = epoch_beats % 2;
     epoch_beats++;
     if (want[111] != trip[0] || want[127:112] != gate[15:0])
@@ -1500,7 +1505,7 @@ module lovage_dpe_tb;
       "backpressure": ready_mode = READY_HOLD;
       "settings_mid": settings_mid_test = 1'b1;
       "workload": workload_test = 1'b1;
-      "ring_load", "overflow": ;
+      "ring_load", "overflow", "short_gates": ;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -1615,7 +1620,7 @@ module lovage_dpe_tb;
       "ring_reset": require(boundaries[2] > 0, "the case has no ring reset for the bench to apply");
       "resets_min": require(boundaries[1] > 0 && boundaries[2] > 0 && boundaries[3] > 0 && ring_offset > 0,
                             "the case lacks a core reset, a ring reset or both together");
-      "realign": require(boundaries[1] > 0, "the case has no core reset for the bench to apply");
+      "realign", "short_gates": require(boundaries[1] > 0, "the case has no core reset for the bench to apply");
       "ring_load": require(boundaries[1] > 0 && busy_refusals > 0, "the case loads no table under a core reset");
       "backpressure": require(backpressure_stalled, "the sample stream never stalled");
       "settings_mid": require(concurrent_settings_writes > 0 && flags_in_flight > 0,

@@ -135,6 +135,19 @@ def cancelling_gate(invert):
     return AlternatingGate((32713, 32713), (32713, 32713), (-32712, -32712), invert)
 
 
+class SwappedGate:
+    """Another gate with its H and V exchanged."""
+
+    skip_at = None
+
+    def __init__(self, gate):
+        self.gate = gate
+
+    def value(self, time, pulse, code):
+        h, v = self.gate.value(time, pulse, code)
+        return v, h
+
+
 class ConstantGate:
     """First trip of amplitude 10,000 that is constant after derotation, and a second
     trip of amplitude 100."""
@@ -466,7 +479,10 @@ def case_basic(rng):
     writes += random_top(rng)
     slots = dwell_slots(weather_gates(rng), first) + dwell_slots(weather_gates(rng), first)
     reads = settings_reads(writes, 24, rng) + status_reads()
-    return [Segment(FIRST, writes, slots, reads=reads)]
+
+    # The reader stalls before its last sample, so gate 15 on partition 7 finishes after
+    # the engine has sent every earlier gate and has to wait for it
+    return [Segment(FIRST, writes, slots[:-1], reads=reads), Segment(FIRST, slots=slots[-1:])]
 
 
 def case_workload(rng):
@@ -613,8 +629,7 @@ def case_pulse_index(rng):
     # Two one-sample gates, then a gate in the first one's dwell half
     slots += start_slots(weather_gates(rng), 0)
     slots += start_slots(weather_gates(rng), 1)
-    gates = weather_gates(rng)
-    gates[5] = WeatherGate(rng, skip_at=20)
+    gates = [WeatherGate(rng, skip_at=8 + 6 * index) for index in range(8)]
     slots += dwell_slots(gates, 2)
     slots += dwell_slots(weather_gates(rng), 66)
 
@@ -648,7 +663,30 @@ def case_overflow(rng):
     gates += [cancelling_gate(0), cancelling_gate(1)]
     slots = dwell_slots(gates, 0)
     slots += dwell_slots([ConstantGate(rng) for _ in range(8)], 64)
+
+    # The alternation on H of every partition, which needs the wide step-4 rotation too
+    slots += dwell_slots([SwappedGate(full_scale_gate(index % 2)) for index in range(8)], 0)
     return [Segment(FIRST, writes, slots, reads=settings_reads(writes, 8, rng))]
+
+
+def case_short_gates(rng):
+    first = rng.randrange(128)
+    code = random_code(rng)
+    pulses = [(first + k) % 128 for k in range(64)]
+    writes = code_writes(code, pulses, range(8), density=0.25, rng=rng)
+    writes += notch_writes([WIDEST_NOTCH] * 8)
+    writes += random_top(rng)
+    segments = [Segment(FIRST, writes, dwell_slots(weather_gates(rng), first))]
+
+    # Right after the core reset, gates of one, one and two pulses close as fast as the
+    # stream allows. Each pass 2 must still take its own gate's Doppler phase, which the
+    # notch makes visible in the two-pulse gates.
+    slots = []
+    for length in (1, 1, 2):
+        slots += dwell_slots(weather_gates(rng), first, pulses=length)
+    slots += dwell_slots(weather_gates(rng), first)
+    segments.append(Segment(CORE_RESET, slots=slots))
+    return segments
 
 
 CASES = [
@@ -663,6 +701,7 @@ CASES = [
     ("pulse_index", case_pulse_index),
     ("settings_mid", case_settings_mid),
     ("overflow", case_overflow),
+    ("short_gates", case_short_gates),
 ]
 
 
