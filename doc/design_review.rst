@@ -127,7 +127,7 @@ the ``+test=`` plusargs of the top-level testbench.
      - The first index and the length are copied when pass 2 starts, a
        pass-1 write to an address that pass 2 has still to read waits, and
        pass 2 of a short gate ends at its length.
-     - ``pulse_index``
+     - ``pulse_index``, ``short_gates``
    * - S4
      - The plan's flags have no storage. The eight 32-bit sums fill an
        entry, and no partition port carries gate status, so a gate cut after
