@@ -15,14 +15,23 @@ all: dpe_part
 PART := build/dpe_part
 PART_ENV := env DESIGN=dpe_part BUILD_DIR=$(PART)
 PART_SETUP := flow/lib/platform.tcl flow/dpe_part/setup.tcl
-PART_OPEN := flow/lib/open.tcl flow/lib/report.tcl $(PART_SETUP)
+PART_OPEN := flow/lib/open.tcl flow/lib/report.tcl flow/lib/checks.tcl $(PART_SETUP)
+PART_TIMING := flow/dpe_part/timing.tcl constraints/dpe_part.func.sdc $(SIGNOFF_SDC)
 
-.PHONY: dpe_part dpe_part-synth dpe_part-floorplan dpe_part-place
+PART_VIEWS := $(PART)/6_final.gds $(PART)/dpe_part.lef \
+    $(PART)/dpe_part_slow.lib $(PART)/dpe_part_typical.lib $(PART)/dpe_part_fast.lib
+
+.PHONY: dpe_part dpe_part-synth dpe_part-floorplan dpe_part-place dpe_part-cts
+.PHONY: dpe_part-route dpe_part-final dpe_part-views dpe_part-signoff
 .PHONY: dpe_part-check dpe_part-early dpe_part-design
-dpe_part: dpe_part-place dpe_part-check
+dpe_part: dpe_part-views dpe_part-check
 dpe_part-synth: $(PART)/1_synth.v
 dpe_part-floorplan: $(PART)/2_floorplan.odb
 dpe_part-place: $(PART)/3_place.odb
+dpe_part-cts: $(PART)/4_cts.odb
+dpe_part-route: $(PART)/5_route.odb
+dpe_part-final: $(PART)/6_final.odb
+dpe_part-views: $(PART_VIEWS)
 
 $(PART)/1_synth.v: FORCE
 	@mkdir -p $(PART)/reports
@@ -39,9 +48,40 @@ $(PART)/2_floorplan.odb: $(PART)/1_synth.v FORCE
 
 $(PART)/3_place.odb: $(PART)/2_floorplan.odb FORCE
 	@$(STAGE) $(PART)/3_place.stamp -out $@ \
-	    -in $(PART)/2_floorplan.stamp flow/dpe_part/place.tcl \
-	        constraints/dpe_part.func.sdc $(SIGNOFF_SDC) $(PART_OPEN) \
+	    -in $(PART)/2_floorplan.stamp flow/dpe_part/place.tcl $(PART_TIMING) \
+	        flow/lib/scan_stitch.tcl $(PART_OPEN) \
 	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/place.tcl
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb FORCE
+	@$(STAGE) $(PART)/4_cts.stamp -out $@ \
+	    -in $(PART)/3_place.stamp flow/dpe_part/cts.tcl $(PART_TIMING) $(PART_OPEN) \
+	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/cts.tcl
+
+$(PART)/5_route.odb: $(PART)/4_cts.odb FORCE
+	@$(STAGE) $(PART)/5_route.stamp -out $@ \
+	    -in $(PART)/4_cts.stamp flow/dpe_part/route.tcl $(PART_TIMING) $(PART_OPEN) \
+	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/route.tcl
+
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef $(PART)/dpe_part.lef &: $(PART)/5_route.odb FORCE
+	@$(STAGE) $(PART)/6_final.stamp \
+	    -out $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef $(PART)/dpe_part.lef \
+	    -in $(PART)/5_route.stamp flow/dpe_part/final.tcl $(PART_TIMING) $(PART_OPEN) \
+	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/final.tcl
+
+$(PART)/6_final.gds: $(PART)/6_final.def FORCE
+	@$(STAGE) $(PART)/6_gds.stamp -out $@ \
+	    -in $(PART)/6_final.stamp flow/lib/gds.tcl $(PART_SETUP) \
+	    -- $(PART_ENV) tclsh flow/lib/gds.tcl
+
+# One session a corner, with only that corner loaded
+$(PART)/dpe_part_%.lib: $(PART)/6_final.odb FORCE
+	@$(STAGE) $(PART)/6_views_$*.stamp -out $@ \
+	    -in $(PART)/6_final.stamp flow/dpe_part/views.tcl constraints/dpe_part.func.sdc $(SIGNOFF_SDC) $(PART_OPEN) \
+	    -- $(PART_ENV) VIEW_CORNER=$* $(OPENROAD) flow/dpe_part/views.tcl
+
+# Whole sign-off run, which empties its folder first
+dpe_part-signoff: $(PART_VIEWS)
+	signoff run signoff/dpe_part.toml --out build/signoff/dpe_part.full -j 4
 
 # Floorplan and scan targets on the placed partition
 dpe_part-check: $(PART)/3_place.odb
@@ -60,3 +100,5 @@ clean:
 FORCE:
 
 -include flow/lovage_dpe.mk
+-include flow/checks.mk
+-include flow/ci.mk

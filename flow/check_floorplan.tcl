@@ -97,7 +97,7 @@ foreach {leaf orient} {u_bank_t1_lo MY u_bank_t1_hi R0 u_bank_t2_lo MY u_bank_t2
 foreach trip {t1 t2} {
     if {![info exists macro(u_bank_${trip}_lo)] || ![info exists macro(u_bank_${trip}_hi)]} continue
     set lane [expr {[um [$macro(u_bank_${trip}_hi) xMin]] - [um [$macro(u_bank_${trip}_lo) xMax]]}]
-    judge [expr {$lane >= 11.9 && $lane <= 12.1}] [format "trip %s pair faces a %.2f um lane (12 um)" $trip $lane]
+    judge [expr {$lane >= 19.9 && $lane <= 20.1}] [format "trip %s pair faces a %.2f um lane (20 um)" $trip $lane]
 }
 
 # Keep-outs
@@ -238,7 +238,7 @@ foreach inst [$block getInsts] {
     if {[string match SDF* $master]} {
         incr flops
         set input [source_port [[$inst findITerm SI] getNet]]
-        if {![string match TIELO* $input] && ![string match SDF* $input] && ![string match scan_in* $input]} {
+        if {![string match SDF* $input] && ![string match scan_in* $input]} {
             lappend loose_input [$inst getName]
         }
     }
@@ -250,7 +250,92 @@ foreach inst [$block getInsts] {
 }
 judge [expr {![llength $plain]}] "every flop is a scan flop ([llength $plain] plain, $flops scan)"
 judge [expr {![llength $loose_enable]}] "every scan flop and clock gate has SE from scan_en ([lrange $loose_enable 0 4])"
-judge [expr {![llength $loose_input]}] "every SI is tied low or on a chain ([lrange $loose_input 0 4])"
+judge [expr {![llength $loose_input]}] "every SI is on a chain ([lrange $loose_input 0 4])"
+
+# Chains, traced back from each scan output through buffers
+proc driver_inst {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc clock_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set next [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc is_flop {item} {
+    return [expr {[string match *_p_odb__dbInst $item] && [string match SDF* [[$item getMaster] getName]]}]
+}
+
+set chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set chained 0
+set broken {}
+set mixed {}
+set bad_ends {}
+set split_pairs {}
+set lengths {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set length 0
+    set successor ""
+    set item [driver_inst [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {[is_flop $item] && [regexp {\.stage1\\?\[} [$item getName]]} {
+        lappend bad_ends $chain
+    }
+    while {[is_flop $item] && $length < 20000} {
+        incr length
+        if {[clock_root $item] ne [lindex $chain_clocks $chain]} {
+            lappend mixed [$item getName]
+        }
+        if {[regexp {\.stage1\\?\[} [$item getName]]
+            && ($successor eq "" || [driver_inst [[$successor findITerm D] getNet]] ne $item)} {
+            lappend split_pairs [$item getName]
+        }
+        set successor $item
+        set item [driver_inst [[$item findITerm SI] getNet]]
+    }
+    if {$item ne "scan_in\[$chain\]"} {
+        lappend broken $chain
+    }
+    lappend lengths $length
+    incr chained $length
+}
+set clk_lengths [lrange $lengths 0 end-1]
+judge [expr {![llength $broken]}] "each chain runs from scan_in\[i\] to scan_out\[i\] (broken: $broken)"
+judge [expr {$chained == $flops}] "the chains hold every scan flop ($chained of $flops)"
+judge [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 2}] "the clk chains are balanced ($clk_lengths; ring chain [lindex $lengths end])"
+judge [expr {![llength $mixed]}] "each chain stays in its own clock ([lrange $mixed 0 4])"
+judge [expr {![llength $bad_ends] && ![llength $split_pairs]}] "synchronizer stages are adjacent and end no chain ($bad_ends [lrange $split_pairs 0 4])"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

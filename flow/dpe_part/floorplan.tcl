@@ -41,9 +41,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Banks along the far edge
 # Each trip's pair faces a shared lane, the low half mirrored so that both pin
 # edges look into the lane. The two pairs stand back to back from the west edge.
+# Each lane carries the 534 signal nets of its pair down to the logic, and
+# only M3 and M5 run that way there (about 46 tracks a micron, less the
+# straps), because the SRAMs block M1 to M4 and no route can cross them. At
+# 12 um the lanes overflowed in global routing, and 20 um keeps them near 60%.
 # place_macro keeps the SRAMs' M4 pins on track by putting y on the 0.048 um
 # pitch, so each macro stands as close under the core's top edge as that allows.
-set lane 12.0
+set lane 20.0
 set bank_width 16.72
 set bank_height 84.0
 set track 0.048

@@ -1,15 +1,9 @@
 source flow/lib/open.tcl
+source flow/lib/checks.tcl
 
 load_stage 2_floorplan
-read_constraints func
-# scan_en is left free here, so that its net is buffered like any other and
-# shift paths get hold repair. Sign-off holds it constant in each mode, so its
-# own setup at the core clock is no target.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set_dont_use $dont_use
+check_macros
+source flow/dpe_part/timing.tcl
 
 # Every endpoint constrained before anything is placed
 set setup_report $report_dir/3_place_check_setup.rpt
@@ -18,19 +12,38 @@ if {[file size $setup_report]} {
     error "place: the constraints leave problems, listed in $setup_report"
 }
 
-# Global placement
+# Scan chains
+# The chains are stitched by location after a first placement by wire length
+# alone. Stitching after the timing-driven placement crashed repair_design
+# (signal 11 in RepairDesign::repairDriver), so the timing-driven placement
+# runs again on the stitched netlist. Eight chains are in clk and one in
+# ring_clk, numbered as the scan ports.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$first_vt_tag
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+set scan_chains {clk 8 ring_clk 1}
+set scan_port_buffer BUFx2_ASAP7_75t_$first_vt_tag
+set scan_band_um 5.0
+source flow/lib/scan_stitch.tcl
+
+# Global placement
+global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout
 repair_design
 
+# Setup
+# SLVT is allowed from the first pass. A pass without it first upsized the
+# multiplier paths so far that the Vt swap could no longer close them (-63 ps
+# left, one swap), where one pass closed them with 1% of the cells in SLVT.
+# The margin is kept for the clock tree and the routed parasitics.
+repair_timing -setup -setup_margin 20
+
 detailed_placement
 check_placement
-check_power_grid -net VDD
-check_power_grid -net VSS
 optimize_mirroring
+global_connect
+check_supplies
 estimate_parasitics -placement
 
 report_stage 3_place

@@ -10,8 +10,16 @@ set_thread_count $threads
 
 # Corners
 source $platform_dir/liberty_suppressions.tcl
-define_corners $setup_corner $hold_corner
-foreach {corner kit_corner} [list $setup_corner SS $hold_corner FF] {
+# A session that writes one corner's timing view loads that corner alone
+# (VIEW_CORNER slow, typical or fast), because with several loaded every view
+# gets the slow clock-to-output.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set session_corners [list $::env(VIEW_CORNER) [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]]
+} else {
+    set session_corners [list $setup_corner SS $hold_corner FF]
+}
+define_corners {*}[dict keys $session_corners]
+foreach {corner kit_corner} $session_corners {
     foreach vt [concat $first_vt $repair_vts] {
         foreach lib [cell_libs $vt $kit_corner] {
             read_liberty -corner $corner $lib
@@ -42,7 +50,21 @@ proc save_stage {name} {
     file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
 }
 
-proc read_constraints {mode} {
+# OpenSTA only warns when a get_ports, get_pins or get_cells finds nothing, and
+# the constraint is then lost. Such warnings stop the flow here instead.
+proc read_constraints {mode {file ""}} {
     global design
-    read_sdc constraints/$design.$mode.sdc
+    if {$file eq ""} {
+        set file constraints/$design.$mode.sdc
+    }
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set unmatched [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*(?:not found|no valid objects).*$} $log]
+    if {[llength $unmatched]} {
+        error "read_constraints: $file names objects that do not exist\n[join $unmatched \n]"
+    }
 }
