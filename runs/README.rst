@@ -39,3 +39,13 @@ that rests on the typical-only SRAM view is an estimate.
      - not routed
      - 4,973
      - ``top_place_1.rst``
+   * - part-place-2
+     - ``dpe_part``
+     - clock tree
+     - +15.4 (+14.8 after the tree)
+     - 0
+     - -1.6 (+15.0 after the tree)
+     - not routed
+     - not routed
+     - 6,443
+     - ``part_place_2.rst``
