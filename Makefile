@@ -48,7 +48,7 @@ $(PART)/2_floorplan.odb: $(PART)/1_synth.v FORCE
 
 $(PART)/3_place.odb: $(PART)/2_floorplan.odb FORCE
 	@$(STAGE) $(PART)/3_place.stamp -out $@ \
-	    -in $(PART)/2_floorplan.stamp flow/dpe_part/place.tcl $(PART_TIMING) \
+	    -in $(PART)/2_floorplan.stamp flow/dpe_part/place.tcl $(PART_TIMING) flow/lib/floorplan.tcl \
 	        flow/lib/scan_stitch.tcl $(PART_OPEN) \
 	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/place.tcl
 

@@ -1,4 +1,5 @@
-# Holds the placed top to the bus plan (BUS_PLAN, default doc/bus_plan.csv)
+# Holds the placed or routed top to the bus plan (BUS_PLAN, default
+# doc/bus_plan.csv; STAGE, default 3_place)
 
 source flow/lib/platform.tcl
 source flow/lovage_dpe/setup.tcl
@@ -8,10 +9,16 @@ set plan_file doc/bus_plan.csv
 if {[info exists ::env(BUS_PLAN)]} {
     set plan_file $::env(BUS_PLAN)
 }
+set stage 3_place
+if {[info exists ::env(STAGE)]} {
+    set stage $::env(STAGE)
+}
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set failures {}
+set routed [expr {[lsearch -exact -not [lmap net [$block getNets] {$net getWire}] NULL] >= 0}]
 
 proc fail {message} {
     global failures
@@ -189,6 +196,116 @@ foreach line [lrange $lines 1 end] {
     }
 }
 
+# Routed runs
+# Each long net of a bus, from a station register or a top port through its
+# repeaters, must run its length in the plan's direction on the plan's
+# layers. Pin access and jogs take the rest, so a share is allowed for them.
+set long_net_um 20.0
+set planned_share 0.80
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc repeated_nets {net} {
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![is_repeater $inst]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || $next in $found} continue
+                lappend found $next
+                lappend queue $next
+            }
+        }
+    }
+    return $found
+}
+
+proc layer_lengths {net} {
+    global tech
+    set lengths [dict create]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $lengths
+    }
+    set by_number [drt::route_layer_lengths $wire]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set length [lindex $by_number [$layer getNumber]]
+        if {$length ne "" && $length > 0} {
+            dict set lengths [$layer getName] [ord::dbu_to_microns $length]
+        }
+    }
+    return $lengths
+}
+
+set routed_nets 0
+if {$routed} {
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line ,] bus bits layers station_list pins
+        set direction [[$tech findLayer [lindex $layers 0]] getDirection]
+        set same_direction {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq $direction} {
+                lappend same_direction [$layer getName]
+            }
+        }
+
+        set nets {}
+        foreach entry $station_list {
+            regexp {^(\w+)@} $entry -> station
+            if {[catch {station_registers $block $station} insts]} continue
+            foreach inst $insts {
+                lappend nets {*}[repeated_nets [[$inst findITerm QN] getNet]]
+            }
+        }
+        foreach pin [expand $pins] {
+            set bterm [$block findBTerm $pin]
+            if {$bterm ne "NULL"} {
+                lappend nets {*}[repeated_nets [$bterm getNet]]
+            }
+        }
+
+        set off_plan 0
+        set checked 0
+        set worst_share 1.0
+        foreach net [lsort -unique $nets] {
+            set lengths [layer_lengths $net]
+            set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+            if {$total < $long_net_um} continue
+            set along 0.0
+            set planned 0.0
+            dict for {layer length} $lengths {
+                if {$layer in $same_direction} {
+                    set along [expr {$along + $length}]
+                }
+                if {$layer in $layers} {
+                    set planned [expr {$planned + $length}]
+                }
+            }
+            if {$along <= 0} continue
+            set share [expr {$planned / $along}]
+            set worst_share [expr {min($worst_share, $share)}]
+            if {$share < $planned_share} {
+                incr off_plan
+            }
+            incr checked
+        }
+        if {$off_plan} {
+            fail [format "%s: %d of %d long nets run under %.0f%% of their length on %s (worst %.0f%%)" \
+                $bus $off_plan $checked [expr {100 * $planned_share}] $layers [expr {100 * $worst_share}]]
+        } else {
+            puts [format "%s: %d long nets, at least %.0f%% on %s" $bus $checked [expr {100 * $worst_share}] $layers]
+        }
+        incr routed_nets $checked
+    }
+}
+
 # No top cell over a partition
 set over 0
 foreach inst [$block getInsts] {
@@ -209,4 +326,4 @@ if {[llength $failures]} {
     puts "bus plan: [llength $failures] failures"
     exit 1
 }
-puts "bus plan: [expr {[llength $lines] - 1}] buses, $checked_stations stations and $checked_registers registers hold"
+puts "bus plan: [expr {[llength $lines] - 1}] buses, $checked_stations stations, $checked_registers registers and $routed_nets routed nets hold at $stage"

@@ -4,29 +4,47 @@ TOP := build/lovage_dpe
 TOP_ENV := env DESIGN=lovage_dpe BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen
 TOP_SETUP := flow/lib/platform.tcl flow/lovage_dpe/setup.tcl
 TOP_OPEN := flow/lovage_dpe/open.tcl flow/lib/open.tcl flow/lib/report.tcl flow/lib/checks.tcl $(TOP_SETUP)
+TOP_TIMING := flow/lovage_dpe/timing.tcl flow/lovage_dpe/latency.tcl constraints/lovage_dpe.func.sdc $(SIGNOFF_SDC)
 TOP_VIEWS := $(addprefix $(TOP)/part/dpe_part,.lef _slow.lib _typical.lib _fast.lib)
+PYTHON_EXE ?= python3
 
-# The partition's abstract comes from its floorplan database. PART_VIEWS=planned
-# lays out the planned outline instead, for work on the top before the
-# partition has a floorplan.
-PART_VIEWS ?= floorplan
+# Partition views for the top. PART_SOURCE=final takes the routed partition's
+# own abstract, Liberty and GDS. Until those exist, PART_SOURCE=floorplan
+# writes stand-ins from the partition's floorplan database, and
+# PART_SOURCE=planned from the planned outline alone.
+PART_SOURCE ?= final
 PART_PLANNED_SIZE ?= 129.006 122.04
-ifeq ($(PART_VIEWS),planned)
+PART_FINAL_VIEWS := $(addprefix $(PART)/dpe_part,.lef _slow.lib _typical.lib _fast.lib)
+ifeq ($(PART_SOURCE),final)
+TOP_VIEWS_FROM := $(PART_FINAL_VIEWS)
+TOP_VIEWS_IN := $(PART_FINAL_VIEWS)
+TOP_VIEWS_ENV := PART_FINAL=$(PART)
+TOP_PART_GDS := $(PART)/6_final.gds
+else ifeq ($(PART_SOURCE),planned)
+TOP_VIEWS_FROM := $(TOP)/part/dpe_part_ports.v
 TOP_VIEWS_IN := $(TOP)/part/dpe_part_ports.v flow/dpe_part/setup.tcl flow/dpe_part/pdn.tcl flow/dpe_part/pins.tcl
 TOP_VIEWS_ENV := PART_PORTS=$(TOP)/part/dpe_part_ports.v PART_SIZE="$(PART_PLANNED_SIZE)"
+TOP_PART_GDS :=
 else
+TOP_VIEWS_FROM := $(PART)/2_floorplan.odb
 TOP_VIEWS_IN := $(PART)/2_floorplan.stamp
 TOP_VIEWS_ENV := PART_DB=$(PART)/2_floorplan.odb
+TOP_PART_GDS :=
 endif
 
 .PHONY: lovage_dpe lovage_dpe-synth lovage_dpe-views lovage_dpe-floorplan lovage_dpe-place
+.PHONY: lovage_dpe-cts lovage_dpe-route lovage_dpe-final lovage_dpe-gds lovage_dpe-signoff
 .PHONY: lovage_dpe-check lovage_dpe-early lovage_dpe-design lovage_dpe-clean
 all: lovage_dpe
-lovage_dpe: lovage_dpe-place lovage_dpe-check
+lovage_dpe: lovage_dpe-gds lovage_dpe-check
 lovage_dpe-synth: $(TOP)/1_synth.v
 lovage_dpe-views: $(TOP)/part/dpe_part.lef
 lovage_dpe-floorplan: $(TOP)/2_floorplan.odb
 lovage_dpe-place: $(TOP)/3_place.odb
+lovage_dpe-cts: $(TOP)/4_cts.odb
+lovage_dpe-route: $(TOP)/5_route.odb
+lovage_dpe-final: $(TOP)/6_final.odb
+lovage_dpe-gds: $(TOP)/6_final.gds
 
 $(TOP)/1_synth.v: FORCE
 	@mkdir -p $(TOP)/reports
@@ -38,7 +56,7 @@ $(TOP)/part/dpe_part_ports.v: rtl/dpe_part.v
 	@mkdir -p $(TOP)/part
 	yosys -q -p "read_verilog -lib rtl/dpe_part.v; write_verilog -noattr -blackboxes $@"
 
-$(TOP)/part/dpe_part.lef: $(if $(filter planned,$(PART_VIEWS)),$(TOP)/part/dpe_part_ports.v,$(PART)/2_floorplan.odb) FORCE
+$(TOP)/part/dpe_part.lef: $(TOP_VIEWS_FROM) FORCE
 	@mkdir -p $(TOP)/part
 	@$(STAGE) $(TOP)/part_views.stamp -out $(TOP_VIEWS) \
 	    -in $(TOP_VIEWS_IN) flow/lovage_dpe/part_views.tcl flow/lib/platform.tcl \
@@ -54,12 +72,40 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/part/dpe_part.lef FORCE
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb FORCE
 	@$(STAGE) $(TOP)/3_place.stamp -out $@ \
 	    -in $(TOP)/2_floorplan.stamp $(TOP)/part_views.stamp flow/lovage_dpe/place.tcl \
-	        flow/lovage_dpe/stations.tcl constraints/lovage_dpe.func.sdc $(SIGNOFF_SDC) $(TOP_OPEN) \
+	        flow/lovage_dpe/stations.tcl flow/lovage_dpe/scan.tcl \
+	        constraints/lovage_dpe.func.sdc $(SIGNOFF_SDC) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/place.tcl
 
-# Bus plan held against the placed top
-lovage_dpe-check: $(TOP)/3_place.odb
-	$(TOP_ENV) BUS_PLAN=doc/bus_plan.csv $(OPENROAD) flow/check_bus_plan.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb FORCE
+	@$(STAGE) $(TOP)/4_cts.stamp -out $@ \
+	    -in $(TOP)/3_place.stamp flow/lovage_dpe/cts.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/cts.tcl
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb FORCE
+	@$(STAGE) $(TOP)/5_route.stamp -out $@ \
+	    -in $(TOP)/4_cts.stamp flow/lovage_dpe/route.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/route.tcl
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_route.odb FORCE
+	@$(STAGE) $(TOP)/6_final.stamp \
+	    -out $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef \
+	    -in $(TOP)/5_route.stamp flow/lovage_dpe/final.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/final.tcl
+
+# The partition's GDS goes in under each instance; stand-ins leave it empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP_PART_GDS) FORCE
+	@$(STAGE) $(TOP)/6_gds.stamp -out $@ \
+	    -in $(TOP)/6_final.stamp $(TOP)/part_views.stamp $(TOP_PART_GDS) flow/lovage_dpe/gds.py $(TOP_SETUP) \
+	    -- $(TOP_ENV) PART_GDS=$(TOP_PART_GDS) $(PYTHON_EXE) flow/lovage_dpe/gds.py
+
+# Whole sign-off run, once the partition's own whole run has passed
+lovage_dpe-signoff: $(TOP)/6_final.gds
+	signoff run signoff/lovage_dpe.toml --out build/signoff/lovage_dpe.full -j 4
+
+# Bus plan held against the placed and the routed top
+lovage_dpe-check: $(TOP)/3_place.odb $(TOP)/5_route.odb
+	$(TOP_ENV) BUS_PLAN=doc/bus_plan.csv STAGE=3_place $(OPENROAD) flow/check_bus_plan.tcl
+	$(TOP_ENV) BUS_PLAN=doc/bus_plan.csv STAGE=5_route $(OPENROAD) flow/check_bus_plan.tcl
 
 lovage_dpe-early: $(TOP)/3_place.odb
 	signoff run signoff/lovage_dpe.toml --early $(TOP)/3_place.odb -D part_views=$(TOP)/part

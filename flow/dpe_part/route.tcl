@@ -15,6 +15,21 @@ set_global_routing_layer_adjustment M5 0.20
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+report_stage 5_groute_before_repair
+
+# Repair on the global route
+# The routed clock branches to the SRAMs came out longer than placement had
+# estimated them, and the SRAM inputs lost hold (-19 ps at FF). Setup and hold
+# are repaired against the global route, and the nets of moved cells are
+# routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
 report_stage 5_groute
 
 # Detailed routing only starts from a global route that nearly meets setup.

@@ -74,8 +74,8 @@ tapcell -distance 25 \
     -halo_width_x $partition_halo_um \
     -halo_width_y $partition_halo_um
 
-source flow/lovage_dpe/pins.tcl
 source flow/lovage_dpe/pdn.tcl
+source flow/lovage_dpe/pins.tcl
 
 # Scan flops
 # The two stages of each reset synchronizer stay off the chains, so they go

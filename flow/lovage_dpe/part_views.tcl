@@ -1,7 +1,9 @@
 # Partition abstract and timing views for the top
-# With PART_DB set, the abstract is written from the partition's own database.
-# Without it, a planned outline of PART_SIZE um is laid out with the
-# partition's own straps and pin script, so that the pin order is the real one.
+# With PART_FINAL set, the routed partition's own views are taken from that
+# folder. Otherwise stand-ins are written: with PART_DB, the abstract comes
+# from the partition's floorplan database, and without it a planned outline of
+# PART_SIZE um is laid out with the partition's own straps and pin script, so
+# that the pin order is the real one.
 
 source flow/lib/platform.tcl
 set out_dir $::env(BUILD_DIR)/part
@@ -10,6 +12,26 @@ file mkdir $out_dir
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
+}
+
+# Routed partition
+# Each view is read once here, so a broken one stops the top before its
+# floorplan.
+if {[info exists ::env(PART_FINAL)] && $::env(PART_FINAL) ne ""} {
+    set views {dpe_part.lef dpe_part_slow.lib dpe_part_typical.lib dpe_part_fast.lib}
+    foreach view $views {
+        file copy -force $::env(PART_FINAL)/$view $out_dir/$view
+    }
+    read_lef $out_dir/dpe_part.lef
+    foreach corner {slow typical fast} {
+        read_liberty $out_dir/dpe_part_$corner.lib
+    }
+    set master [[ord::get_db] findMaster dpe_part]
+    if {$master eq "NULL" || ![$master isBlock]} {
+        error "part_views: $::env(PART_FINAL)/dpe_part.lef holds no block dpe_part"
+    }
+    puts "part_views: routed views from $::env(PART_FINAL)"
+    exit
 }
 
 if {[info exists ::env(PART_DB)] && $::env(PART_DB) ne ""} {
@@ -38,13 +60,17 @@ write_abstract_lef -bloat_occupied_layers $out_dir/dpe_part.lef
 # so they take the figures of a registered port instead. Scan inputs get no
 # check, as scan_en holds them off in the functional views. These stand
 # until the partition's characterized views exist.
+# The budgets count from the partition's own registers. Their clock comes
+# later than the pin by the tree figure, an estimate of the partition's
+# insertion delay, so it is taken off each setup and added to each launch
+# and hold, as a characterized view would have it.
 set corners {
     slow {voltage 0.63 temperature 100 hold 0 transition 40
-        clk {setup 346 launch 346} ring_clk {setup 150 launch 350}}
+        clk {setup 346 launch 346 tree 200} ring_clk {setup 150 launch 350 tree 60}}
     typical {voltage 0.70 temperature 25 hold 0 transition 30
-        clk {setup 240 launch 200} ring_clk {setup 100 launch 220}}
+        clk {setup 240 launch 200 tree 140} ring_clk {setup 100 launch 220 tree 40}}
     fast {voltage 0.77 temperature 0 hold 0 transition 20
-        clk {setup 173 launch 120} ring_clk {setup 60 launch 120}}
+        clk {setup 173 launch 120 tree 100} ring_clk {setup 60 launch 120 tree 30}}
 }
 
 set ports [dict create]
@@ -72,8 +98,11 @@ proc scalar {group value} {
 
 proc timing_groups {out clock direction figures} {
     set clock_figures [dict get $figures $clock]
+    set tree [dict get $clock_figures tree]
     if {$direction eq "input"} {
-        foreach {type value} [list setup_rising [dict get $clock_figures setup] hold_rising [dict get $figures hold]] {
+        set setup [expr {[dict get $clock_figures setup] - $tree}]
+        set hold [expr {[dict get $figures hold] + $tree}]
+        foreach {type value} [list setup_rising $setup hold_rising $hold] {
             puts $out "      timing () \{"
             puts $out "        related_pin : \"$clock\" ;"
             puts $out "        timing_type : $type ;"
@@ -86,7 +115,7 @@ proc timing_groups {out clock direction figures} {
         puts $out "        related_pin : \"$clock\" ;"
         puts $out "        timing_type : rising_edge ;"
         foreach group {cell_rise cell_fall} {
-            puts $out "        [scalar $group [dict get $clock_figures launch]]"
+            puts $out "        [scalar $group [expr {[dict get $clock_figures launch] + $tree}]]"
         }
         foreach group {rise_transition fall_transition} {
             puts $out "        [scalar $group [dict get $figures transition]]"
@@ -144,6 +173,15 @@ foreach {corner figures} $corners {
         if {$name in {clk ring_clk}} {
             puts $out "      clock : true ;"
             puts $out "      capacitance : 2.0 ;"
+            set tree [dict get $figures $name tree]
+            foreach type {min_clock_tree_path max_clock_tree_path} {
+                puts $out "      timing () \{"
+                puts $out "        timing_sense : positive_unate ;"
+                puts $out "        timing_type : $type ;"
+                puts $out "        [scalar cell_rise $tree]"
+                puts $out "        [scalar cell_fall $tree]"
+                puts $out "      \}"
+            }
         } elseif {$name eq "scan_in"} {
             puts $out "      capacitance : 0.6 ;"
         } elseif {$name eq "scan_out"} {

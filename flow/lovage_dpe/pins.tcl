@@ -27,16 +27,54 @@ proc place_edge_pin {pin layer x y size} {
 
 # Pass-through
 # pt_in[i] and pt_out[i] share one M6 track, bits rising from south to north,
-# the low half over the south row. Seven tracks between bits leave the rest
-# of M6 over the rows to the top.
-set pt_pitch [expr {7 * 0.064}]
+# the low half over the south row. Tracks under the M8 straps are left out,
+# because the straps' via stacks down to the partitions cut them every few
+# microns. The bits are spread evenly over the remaining tracks of the middle
+# 116 um of each row, which keeps them clear of the spine's own traffic.
+set m8 [[ord::get_db_tech] findLayer M8]
+set strap_bands {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8} continue
+            lappend strap_bands [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+if {![llength $strap_bands]} {
+    error "pins: no M8 straps to keep the pass-through clear of"
+}
+
+proc clear_of_straps {y} {
+    global strap_bands
+    set clearance 0.1
+    foreach band $strap_bands {
+        lassign $band bottom top
+        if {$y > $bottom - $clearance && $y < $top + $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set pt_half 260
+set pt_span 116.0
 foreach {first band_bottom} [list 0 0.0 $pt_half [expr {$part_height + $spine}]] {
-    set span [expr {($pt_half - 1) * $pt_pitch}]
-    set y0 [expr {$band_bottom + ($part_height - $span) / 2}]
+    set y0 [expr {$band_bottom + ($part_height - $pt_span) / 2}]
+    set start [on_track $y0 0.016 0.064]
+    set tracks {}
+    for {set k 0} {$k * 0.064 < $pt_span} {incr k} {
+        set y [expr {round(($start + $k * 0.064) * 1000) / 1000.0}]
+        if {[clear_of_straps $y]} {
+            lappend tracks $y
+        }
+    }
+    if {[llength $tracks] < 2 * $pt_half} {
+        error "pins: [llength $tracks] free M6 tracks for $pt_half pass-through bits"
+    }
     for {set i 0} {$i < $pt_half} {incr i} {
         set bit [expr {$first + $i}]
-        set y [on_track [expr {$y0 + $i * $pt_pitch}] 0.016 0.064]
+        set y [lindex $tracks [expr {round($i * ([llength $tracks] - 1) / double($pt_half - 1))}]]
         place_edge_pin "pt_in\[$bit\]" $row_pin_layer 0 $y {0.4 0.032}
         place_edge_pin "pt_out\[$bit\]" $row_pin_layer $die_right $y {0.4 0.032}
     }
@@ -66,6 +104,12 @@ foreach {pins x tracks} [list $west 0 7 $east $die_right 5] {
 
 set placed [llength [concat $west $east]]
 incr placed [expr {4 * $pt_half}]
-if {$placed != [llength [$block getBTerms]]} {
-    error "pins: $placed of [llength [$block getBTerms]] ports placed"
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr ports
+    }
+}
+if {$placed != $ports} {
+    error "pins: $placed of $ports signal ports placed"
 }

@@ -132,7 +132,13 @@ set east_stations [concat [station_registers $block u_result] [station_registers
 pack $east_stations [expr {$east_edge - 30 * $um}] $east_edge
 
 # Global placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The scan chains are stitched by location after a first placement by wire
+# length alone. Stitched after the timing-driven placement instead, the
+# netlist crashed repair_design (signal 11 in RepairDesign::repairDriver), so
+# the timing-driven placement runs on the stitched netlist.
+global_placement -density 0.6 -pad_left 1 -pad_right 1
+source flow/lovage_dpe/scan.tcl
+global_placement -skip_initial_place -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED

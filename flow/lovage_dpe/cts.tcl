@@ -1,0 +1,283 @@
+source flow/lovage_dpe/open.tcl
+source flow/lib/checks.tcl
+source flow/lovage_dpe/latency.tcl
+source flow/lovage_dpe/stations.tcl
+
+load_stage 3_place
+source flow/lovage_dpe/timing.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set row_dbu [ord::microns_to_dbu $row_height]
+set site_dbu [ord::microns_to_dbu $site_width]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set spine_bottom [[[$block findInst u_part4] getBBox] yMax]
+set spine_top [[[$block findInst u_part0] getBBox] yMin]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2 / $row_dbu * $row_dbu}]
+set strong_buffer BUFx16f_ASAP7_75t_$first_vt_tag
+set branch_buffer BUFx12f_ASAP7_75t_$first_vt_tag
+set delay_buffer BUFx4_ASAP7_75t_$first_vt_tag
+
+# A clock buffer at (x, y) on the input net, driving a new clock net of its
+# own name. Detailed placement legalizes it later.
+proc clock_buffer {name master_name x y input} {
+    global block site_dbu row_dbu
+    set master [[ord::get_db] findMaster $master_name]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set x [expr {int($x - [$master getWidth] / 2) / $site_dbu * $site_dbu}]
+    set y [expr {int($y) / $row_dbu * $row_dbu}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc pin_x {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Trunk
+# clk enters on the west edge in the spine band, and strong buffers about
+# 110 um apart along the middle of the spine carry it to a tap at the centre.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set sinks [$port_net getITerms]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_start [expr {[$pin_box xMax] + [ord::microns_to_dbu 2.0]}]
+set trunk_stages [expr {int(ceil(($centre_x - $trunk_start) / double([ord::microns_to_dbu 110.0])))}]
+set net $port_net
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+    set x [expr {$trunk_start + $stage * ($centre_x - $trunk_start) / $trunk_stages}]
+    set net [clock_buffer clk_trunk_$stage $strong_buffer $x $spine_middle $net]
+}
+set tap_net $net
+
+# Partition branch
+# The eight clock pins stand at four x positions, shared by the north and
+# south rows and symmetric about the centre. An H of equal arms reaches them:
+# the centre, a buffer midway between each pair of columns, then one buffer
+# on each column's pin line between its two partitions.
+set part_root [clock_buffer clk_part_root $branch_buffer $centre_x $spine_middle $tap_net]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [pin_x [$block findInst u_part$column] clk]
+}
+foreach {half first} {west 0 east 2} {
+    set left [lindex $column_x $first]
+    set right [lindex $column_x [expr {$first + 1}]]
+    set half_net [clock_buffer clk_part_$half $branch_buffer [expr {($left + $right) / 2}] $spine_middle $part_root]
+    foreach column [list $first [expr {$first + 1}]] {
+        set column_net [clock_buffer clk_part_column$column $branch_buffer [lindex $column_x $column] $spine_middle $half_net]
+        foreach name [list u_part$column u_part[expr {$column + 4}]] {
+            move_sinks [list [[$block findInst $name] findITerm clk]] $column_net
+        }
+    }
+}
+
+# Pass-through branch
+# Each station is a column of 260 flops across its row in a channel. A buffer
+# on the spine's middle in each channel feeds one root at the middle of each
+# of its two columns, and the tree builder then fills in each column.
+set pt_root [clock_buffer clk_pt_root $branch_buffer $centre_x $spine_middle $tap_net]
+set column_nets {}
+for {set channel 0} {$channel < 3} {incr channel} {
+    set channel_x [expr {([[[$block findInst u_part$channel] getBBox] xMax] + [[[$block findInst u_part[expr {$channel + 1}]] getBBox] xMin]) / 2}]
+    set channel_net [clock_buffer clk_pt_channel$channel $branch_buffer $channel_x $spine_middle $pt_root]
+    foreach row {south north} {
+        set flops [station_registers $block u_pt_$row$channel]
+        set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+        set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set column_net [clock_buffer clk_pt_${row}$channel $branch_buffer $channel_x $middle $channel_net]
+        move_sinks [lmap flop $flops {$flop findITerm CLK}] $column_net
+        lappend column_nets [$column_net getName]
+    }
+}
+
+# Spine branch
+# Every other sink of clk stays on the tap and moves to the spine root.
+set spine_root [clock_buffer clk_spine_root $branch_buffer $centre_x $spine_middle $tap_net]
+set spine_sinks {}
+foreach iterm $sinks {
+    if {[$iterm getNet] eq $port_net} {
+        lappend spine_sinks $iterm
+    }
+}
+move_sinks $spine_sinks $spine_root
+
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|part|pt|spine)_} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Clock trees
+# The builder fills in the spine registers, the six station columns, the
+# result stage's gated branch and ring_clk. ring_clk is slow and gets one
+# tree from its pin, balanced by the builder against the partitions' ring_clk
+# insertion delay.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set buffers {}
+foreach drive {4 8 12f} {
+    lappend buffers BUFx${drive}_ASAP7_75t_$first_vt_tag
+}
+clock_tree_synthesis -clk_nets [concat [$spine_root getName] $column_nets $gated_nets ring_clk] \
+    -root_buf $branch_buffer -buf_list $buffers -sink_clustering_enable -repair_clock_nets
+global_connect
+detailed_placement
+
+# Branch balance
+# The partitions' registers see their clock pins' arrival plus the insertion
+# delay in their slow view. Each branch whose mean arrival at the slow corner
+# is early gets delay buffers ahead of its root until the three agree.
+set ::clock_tree_built 1
+source flow/lovage_dpe/timing.tcl
+estimate_parasitics -placement
+
+# Index just past the brace that closes the group opened at or after start
+proc group_end {text start} {
+    set depth 0
+    set open [string first "\{" $text $start]
+    for {set i $open} {$i < [string length $text]} {incr i} {
+        switch -- [string index $text $i] {
+            "\{" { incr depth }
+            "\}" {
+                incr depth -1
+                if {!$depth} {
+                    return [expr {$i + 1}]
+                }
+            }
+        }
+    }
+    error "cts: unbalanced braces in a Liberty group"
+}
+
+# Largest max_clock_tree_path of one pin in a Liberty file
+proc liberty_tree_delay {file pin} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text found]} {
+        error "cts: no pin $pin in $file"
+    }
+    set body [string range $text [lindex $found 0] [group_end $text [lindex $found 0]]]
+    set delays {}
+    foreach match [regexp -all -indices -inline {max_clock_tree_path} $body] {
+        foreach group_start [regexp -all -indices -inline {timing\s*\(} $body] {
+            if {[lindex $group_start 0] < [lindex $match 0]} {
+                set timing_start [lindex $group_start 0]
+            }
+        }
+        set group [string range $body $timing_start [group_end $body $timing_start]]
+        foreach {- value} [regexp -all -inline {values\s*\(\s*"([-0-9.eE]+)} $group] {
+            lappend delays $value
+        }
+    }
+    if {![llength $delays]} {
+        error "cts: $file gives $pin no max_clock_tree_path"
+    }
+    return [tcl::mathfunc::max {*}$delays]
+}
+set part_tree_ps [liberty_tree_delay $build_dir/part/dpe_part_slow.lib clk]
+
+proc mean_arrival {pins} {
+    sta::find_timing
+    lassign [arrival_spread $pins arrival_max_rise] count least mean greatest
+    return $mean
+}
+
+set station_flops [dict create]
+foreach row {south north} {
+    for {set channel 0} {$channel < 3} {incr channel} {
+        foreach flop [station_registers $block u_pt_$row$channel] {
+            dict set station_flops [string map {\\ {}} [$flop getName]] 1
+        }
+    }
+}
+set spine_pins {}
+set pt_pins {}
+foreach pin [clock_pins_of clk] {
+    if {[dict exists $station_flops [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend pt_pins $pin
+    } else {
+        lappend spine_pins $pin
+    }
+}
+set branches [list part [list clk_part_root [get_pins u_part*/clk] $part_tree_ps] \
+                   pt [list clk_pt_root $pt_pins 0.0] \
+                   spine [list clk_spine_root $spine_pins 0.0]]
+proc branch_arrival {branch} {
+    lassign $branch root pins offset
+    return [expr {[mean_arrival $pins] + $offset}]
+}
+
+set balance_report [open $report_dir/4_cts_balance.rpt w]
+set arrivals [dict create]
+dict for {name branch} $branches {
+    dict set arrivals $name [branch_arrival $branch]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts $balance_report [format "partition insertion delay %.1f ps, target mean arrival %.1f ps at %s" $part_tree_ps $target $setup_corner]
+set tolerance_ps 6.0
+dict for {name branch} $branches {
+    set root [$block findInst [lindex $branch 0]]
+    set before [dict get $arrivals $name]
+    set arrival $before
+    set added 0
+    while {$arrival < $target - $tolerance_ps} {
+        set input [[$root findITerm A] getNet]
+        lassign [$root getLocation] x y
+        set net [clock_buffer clk_${name}_delay$added $delay_buffer $x $y $input]
+        move_sinks [list [$root findITerm A]] $net
+        estimate_parasitics -placement
+        set arrival [branch_arrival $branch]
+        incr added
+    }
+    puts $balance_report [format "%-6s %7.1f -> %7.1f ps with %d delay buffers" $name $before $arrival $added]
+}
+close $balance_report
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+report_cts -out_file $report_dir/4_cts_tree.rpt
+report_clock_skew -setup -scenes $setup_corner > $report_dir/4_cts_skew.rpt
+report_clock_skew -hold -scenes $hold_corner >> $report_dir/4_cts_skew.rpt
+report_clock_latency -scenes $setup_corner >> $report_dir/4_cts_skew.rpt
+report_clock_latency -scenes $hold_corner >> $report_dir/4_cts_skew.rpt
+report_latency_groups $report_dir/4_cts_latency.rpt
+
+# Setup, then hold
+# The hold margin covers the difference between placement estimates and
+# extracted parasitics, and the partitions' own hold, which their views
+# give only at their pins.
+set hold_margin_ps 15
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ps
+
+detailed_placement
+check_placement
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+report_stage 4_cts
+save_stage 4_cts
