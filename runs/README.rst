@@ -49,3 +49,23 @@ that rests on the typical-only SRAM view is an estimate.
      - not routed
      - 6,443
      - ``part_place_2.rst``
+   * - route-1
+     - ``dpe_part``
+     - global route, detailed route running
+     - +9.1
+     - 0
+     - +10.0
+     - none left by global route
+     - not finished
+     - 6,952
+     - ``route_1.rst``
+   * - route-1
+     - ``lovage_dpe``
+     - global route (stopped by the setup floor)
+     - -461.0
+     - -15,626
+     - -14.9
+     - none left by global route
+     - not started
+     - 5,231
+     - ``route_1.rst``
