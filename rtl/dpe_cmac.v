@@ -72,6 +72,8 @@ module dpe_cmac #(
 
     // The first lag product of a gate has no earlier sample. It is cleared at
     // the operands, which keeps a wide gate out of the accumulation cycle.
+    // Both operands are cleared, because the earlier sample's registers have
+    // no reset and an unknown times zero stays unknown in simulation.
     wire       zero = first & (is_lag_h | is_lag_v);
 
     wire [39:0] current_h = op_pass ? current_h2 : current_h1;
@@ -173,9 +175,9 @@ module dpe_cmac #(
                     operand_a0 <= zero ? 20'd0 : w_re;
                     operand_b0 <= u_re_wide + u_im_wide;
                     operand_a1 <= zero ? 20'd0 : u_re;
-                    operand_b1 <= -(w_im_wide + w_re_wide);
+                    operand_b1 <= zero ? 22'd0 : -(w_im_wide + w_re_wide);
                     operand_a2 <= zero ? 20'd0 : u_im;
-                    operand_b2 <= w_re_wide - w_im_wide;
+                    operand_b2 <= zero ? 22'd0 : w_re_wide - w_im_wide;
                 end
             end
 
@@ -213,13 +215,13 @@ module dpe_cmac #(
 
             always @(posedge clk) begin
                 operand_a0 <= zero ? 20'd0 : u_re;
-                operand_b0 <= is_power ? u_re : w_re;
+                operand_b0 <= zero ? 20'd0 : (is_power ? u_re : w_re);
                 operand_a1 <= zero ? 20'd0 : u_im;
-                operand_b1 <= is_power ? u_im : w_im;
+                operand_b1 <= zero ? 20'd0 : (is_power ? u_im : w_im);
                 operand_a2 <= zero ? 20'd0 : (is_power ? w_re : u_im);
-                operand_b2 <= w_re;
+                operand_b2 <= zero ? 20'd0 : w_re;
                 operand_a3 <= zero ? 20'd0 : (is_power ? w_im : u_re);
-                operand_b3 <= w_im;
+                operand_b3 <= zero ? 20'd0 : w_im;
             end
 
             wire [39:0] product0;

@@ -145,9 +145,10 @@ global_connect
 detailed_placement
 
 # Branch balance
-# The partitions' registers see their clock pins' arrival plus the insertion
-# delay in their slow view. Each branch whose mean arrival at the slow corner
-# is early gets delay buffers ahead of its root until the three agree.
+# The six station columns are evened out first, then the three branches. The
+# partitions' registers see their clock pins' arrival plus the insertion
+# delay in their slow view. Each root whose sinks' mean arrival at the slow
+# corner is early gets delay buffers ahead of it until they agree.
 set ::clock_tree_built 1
 source flow/lovage_dpe/timing.tcl
 estimate_parasitics -placement
@@ -204,54 +205,73 @@ proc mean_arrival {pins} {
     return $mean
 }
 
+# Delay buffers ahead of a root until the mean arrival of its sinks, plus an
+# offset, reaches the target. A buffer that would overshoot by more than it
+# closes is taken out again.
+proc pad_to_target {root_name pins offset target} {
+    global block delay_buffer
+    set root [$block findInst $root_name]
+    set arrival [expr {[mean_arrival $pins] + $offset}]
+    set added 0
+    while {$arrival < $target} {
+        set input [[$root findITerm A] getNet]
+        lassign [$root getLocation] x y
+        set net [clock_buffer ${root_name}_delay$added $delay_buffer $x $y $input]
+        move_sinks [list [$root findITerm A]] $net
+        estimate_parasitics -placement
+        set padded [expr {[mean_arrival $pins] + $offset}]
+        if {$padded - $target > $target - $arrival} {
+            set buffer [$block findInst ${root_name}_delay$added]
+            move_sinks [list [$root findITerm A]] $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $padded
+        incr added
+    }
+    return [list $arrival $added]
+}
+
+# Sinks of each column root and branch root
 set station_flops [dict create]
 foreach row {south north} {
     for {set channel 0} {$channel < 3} {incr channel} {
         foreach flop [station_registers $block u_pt_$row$channel] {
-            dict set station_flops [string map {\\ {}} [$flop getName]] 1
+            dict set station_flops [string map {\\ {}} [$flop getName]] clk_pt_${row}$channel
         }
     }
 }
-set spine_pins {}
-set pt_pins {}
+set sinks [dict create clk_part_root [get_pins u_part*/clk]]
 foreach pin [clock_pins_of clk] {
-    if {[dict exists $station_flops [get_full_name [get_cells -of_objects $pin]]]} {
-        lappend pt_pins $pin
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $station_flops $name]} {
+        dict lappend sinks [dict get $station_flops $name] $pin
+        dict lappend sinks clk_pt_root $pin
     } else {
-        lappend spine_pins $pin
+        dict lappend sinks clk_spine_root $pin
     }
-}
-set branches [list part [list clk_part_root [get_pins u_part*/clk] $part_tree_ps] \
-                   pt [list clk_pt_root $pt_pins 0.0] \
-                   spine [list clk_spine_root $spine_pins 0.0]]
-proc branch_arrival {branch} {
-    lassign $branch root pins offset
-    return [expr {[mean_arrival $pins] + $offset}]
 }
 
+# Station columns first, then the three branches
 set balance_report [open $report_dir/4_cts_balance.rpt w]
-set arrivals [dict create]
-dict for {name branch} $branches {
-    dict set arrivals $name [branch_arrival $branch]
-}
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts $balance_report [format "partition insertion delay %.1f ps, target mean arrival %.1f ps at %s" $part_tree_ps $target $setup_corner]
-set tolerance_ps 6.0
-dict for {name branch} $branches {
-    set root [$block findInst [lindex $branch 0]]
-    set before [dict get $arrivals $name]
-    set arrival $before
-    set added 0
-    while {$arrival < $target - $tolerance_ps} {
-        set input [[$root findITerm A] getNet]
-        lassign [$root getLocation] x y
-        set net [clock_buffer clk_${name}_delay$added $delay_buffer $x $y $input]
-        move_sinks [list [$root findITerm A]] $net
-        estimate_parasitics -placement
-        set arrival [branch_arrival $branch]
-        incr added
+puts $balance_report [format "partition insertion delay %.1f ps at %s" $part_tree_ps $setup_corner]
+set columns [lsearch -all -inline [dict keys $sinks] {clk_pt_[ns]*}]
+foreach {level roots} [list columns $columns branches {clk_part_root clk_pt_root clk_spine_root}] {
+    set arrivals [dict create]
+    foreach root $roots {
+        set offset [expr {$root eq "clk_part_root" ? $part_tree_ps : 0.0}]
+        dict set arrivals $root [expr {[mean_arrival [dict get $sinks $root]] + $offset}]
     }
-    puts $balance_report [format "%-6s %7.1f -> %7.1f ps with %d delay buffers" $name $before $arrival $added]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts $balance_report [format "%s: target mean arrival %.1f ps" $level $target]
+    foreach root $roots {
+        set offset [expr {$root eq "clk_part_root" ? $part_tree_ps : 0.0}]
+        lassign [pad_to_target $root [dict get $sinks $root] $offset $target] after added
+        puts $balance_report [format "  %-16s %7.1f -> %7.1f ps with %d delay buffers" \
+            $root [dict get $arrivals $root] $after $added]
+    }
 }
 close $balance_report
 global_connect
