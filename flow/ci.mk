@@ -20,7 +20,9 @@ ci-part-flow: dpe_part-place dpe_part-check
 
 # Constraints and taps before routing, at every level
 # The top is judged on its synthesized netlist, with the partition's views
-# that the top's flow writes from the partition's floorplan.
-ci-early: ci-part-flow lovage_dpe-synth lovage_dpe-views
+# that the top's flow writes from the partition's floorplan, so that CI does
+# not route the partition.
+ci-early: ci-part-flow
+	$(MAKE) lovage_dpe-synth lovage_dpe-views PART_SOURCE=floorplan
 	signoff run signoff/dpe_part.toml --early build/dpe_part/3_place.odb --out $(CI_OUT)/dpe_part.early
 	signoff run signoff/lovage_dpe.toml --early build/lovage_dpe/1_synth.v -D part_views=build/lovage_dpe/part --out $(CI_OUT)/lovage_dpe.early
