@@ -194,6 +194,14 @@ synchronously. The ring reset has a copy in ``clk`` for the settings and the
 core side of every ring crossing, which keeps a core reset from blocking the
 ring (the design review's R1 case).
 
+The two ``clk`` resets (core and settings) end their synchronizers in nine
+output registers each, all loaded from the same second stage: one for the
+spine and one for each partition's ``rst_n`` or ``cfg_rst_n`` pin. All copies
+deassert on the same edge, so the reset length and the first cycle after it
+are as with one register. A single output register spread over the die missed
+setup to ``u_part4`` by 1.9 ps at the slow corner in the top-route-3 run; a
+copy per partition is placed beside its pin.
+
 Power
 -----
 

@@ -25,14 +25,21 @@ module lovage_dpe (
 );
 
     // Resets
+    // The core and settings resets have one output register for the spine
+    // and one for each partition's reset pin, all deasserting in the same
+    // cycle (Resets and settings in the plan).
     wire core_rst_n;
     wire ring_side_rst_n;
     wire cfg_rst_n;
+    wire [7:0] part_rst_n;
+    wire [7:0] part_cfg_rst_n;
 
-    dpe_reset_sync u_rst_core_sync (
+    dpe_reset_sync #(
+        .COPIES (9)
+    ) u_rst_core_sync (
         .clk         (clk),
         .async_rst_n (rst_n),
-        .rst_n       (core_rst_n)
+        .rst_n       ({part_rst_n, core_rst_n})
     );
 
     dpe_reset_sync u_rst_ring_sync (
@@ -41,10 +48,12 @@ module lovage_dpe (
         .rst_n       (ring_side_rst_n)
     );
 
-    dpe_reset_sync u_rst_cfg_sync (
+    dpe_reset_sync #(
+        .COPIES (9)
+    ) u_rst_cfg_sync (
         .clk         (clk),
         .async_rst_n (ring_rst_n),
-        .rst_n       (cfg_rst_n)
+        .rst_n       ({part_cfg_rst_n, cfg_rst_n})
     );
 
     // Sample distribution
@@ -354,8 +363,8 @@ module lovage_dpe (
     dpe_part u_part0 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[0]),
+        .cfg_rst_n      (part_cfg_rst_n[0]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[0]),
         .din_skip       (bcast_skip),
@@ -378,8 +387,8 @@ module lovage_dpe (
     dpe_part u_part1 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[1]),
+        .cfg_rst_n      (part_cfg_rst_n[1]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[1]),
         .din_skip       (bcast_skip),
@@ -402,8 +411,8 @@ module lovage_dpe (
     dpe_part u_part2 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[2]),
+        .cfg_rst_n      (part_cfg_rst_n[2]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[2]),
         .din_skip       (bcast_skip),
@@ -426,8 +435,8 @@ module lovage_dpe (
     dpe_part u_part3 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[3]),
+        .cfg_rst_n      (part_cfg_rst_n[3]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[3]),
         .din_skip       (bcast_skip),
@@ -450,8 +459,8 @@ module lovage_dpe (
     dpe_part u_part4 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[4]),
+        .cfg_rst_n      (part_cfg_rst_n[4]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[4]),
         .din_skip       (bcast_skip),
@@ -474,8 +483,8 @@ module lovage_dpe (
     dpe_part u_part5 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[5]),
+        .cfg_rst_n      (part_cfg_rst_n[5]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[5]),
         .din_skip       (bcast_skip),
@@ -498,8 +507,8 @@ module lovage_dpe (
     dpe_part u_part6 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[6]),
+        .cfg_rst_n      (part_cfg_rst_n[6]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[6]),
         .din_skip       (bcast_skip),
@@ -522,8 +531,8 @@ module lovage_dpe (
     dpe_part u_part7 (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (core_rst_n),
-        .cfg_rst_n      (cfg_rst_n),
+        .rst_n          (part_rst_n[7]),
+        .cfg_rst_n      (part_cfg_rst_n[7]),
         .ring_rst_n     (ring_side_rst_n),
         .din_valid      (bcast_valid[7]),
         .din_skip       (bcast_skip),
