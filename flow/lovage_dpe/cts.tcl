@@ -19,14 +19,17 @@ set strong_buffer BUFx16f_ASAP7_75t_$first_vt_tag
 set branch_buffer BUFx12f_ASAP7_75t_$first_vt_tag
 set delay_buffer BUFx4_ASAP7_75t_$first_vt_tag
 
-# A clock buffer at (x, y) on the input net, driving a new clock net of its
-# own name. Detailed placement legalizes it later.
+# A clock buffer at (x, y) on the input net, driving a new clock net named
+# after it with the suffix _net. A net may not share its driver's name: the
+# SPEF reader then leaves the net's load pins unannotated (41 trunk and branch
+# nets in the top-route-3 sign-off run's parasitics check). Detailed placement
+# legalizes the buffer later.
 proc clock_buffer {name master_name x y input} {
     global block site_dbu row_dbu
     set master [[ord::get_db] findMaster $master_name]
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     set x [expr {int($x - [$master getWidth] / 2) / $site_dbu * $site_dbu}]
@@ -143,6 +146,56 @@ clock_tree_synthesis -clk_nets [concat [$spine_root getName] $column_nets $gated
     -root_buf $branch_buffer -buf_list $buffers -sink_clustering_enable -repair_clock_nets
 global_connect
 detailed_placement
+
+# Far sinks
+# A leaf buffer sits near its cluster's centre, and ring_clk's registers lie
+# from the west edge (ring_in) to the east edge (ring_out): in top-route-3 one
+# leaf net ran 130 um to ring_out's registers and gave 217 ps of clock slew at
+# the typical corner, where sign-off allows 60. Registers more than
+# far_sink_um from their leaf buffer move to a buffer of their own, placed at
+# their centre and driven from the leaf net.
+set far_sink_um 60.0
+set far_sink_dbu [ord::microns_to_dbu $far_sink_um]
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_report [open $report_dir/4_cts_far_sinks.rpt w]
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [iterm_centre $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getIoType] ne "INPUT"} continue
+        lassign [iterm_centre $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink_dbu} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [iterm_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name clk_far_sinks_$split_count
+    set far_net [clock_buffer $name BUFx8_ASAP7_75t_$first_vt_tag \
+        [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] $net]
+    move_sinks $far $far_net
+    puts $split_report [format "%-40s %3d registers to %s" [$net getName] [llength $far] $name]
+    incr split_count
+}
+puts $split_report "$split_count leaf nets split at $far_sink_um um"
+close $split_report
+puts "cts: $split_count clock leaf nets had registers beyond $far_sink_um um"
+if {$split_count} {
+    detailed_placement
+}
 
 # Branch balance
 # The six station columns are evened out first, then the three branches. The

@@ -38,6 +38,14 @@ if {[llength $route_markers]} {
 }
 puts "eco: [llength $route_markers] markers from detailed routing, $marker_moves cells moved at them"
 
+# Clock balance on the extracted parasitics (see balance.tcl), ahead of the
+# repair, which then sees the balanced tree
+source flow/lovage_dpe/balance.tcl
+report_latency_groups $report_dir/5_eco_latency_before.rpt
+set balance_buffers [balance_clock $block $report_dir/5_eco_clock_balance.rpt]
+report_latency_groups $report_dir/5_eco_latency.rpt
+puts "eco: $balance_buffers clock delay buffers added"
+
 # Repair on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
