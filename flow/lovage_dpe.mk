@@ -104,7 +104,7 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.spef FORCE
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb FORCE
 	@$(STAGE) $(TOP)/6_final.stamp \
 	    -out $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef \
-	    -in $(TOP)/5_eco.stamp flow/lovage_dpe/final.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -in $(TOP)/5_eco.stamp flow/lovage_dpe/final.tcl flow/lovage_dpe/power_vias.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/final.tcl
 
 # The partition's GDS goes in under each instance; stand-ins leave it empty.

@@ -6,6 +6,14 @@ load_stage 5_eco
 set ::clock_tree_built 1
 source flow/lovage_dpe/timing.tcl
 
+# Power vias with an M6 side within the deck's M6 width (power_vias.tcl).
+# Found by sign-off on a routed database, so mended here rather than in the
+# grid's stage, which would send the whole top round its flow again.
+source flow/lovage_dpe/power_vias.tcl
+foreach change [limit_m6_power_vias [ord::get_db_block] $m6_max_width_dbu] {
+    puts "final: power via $change"
+}
+
 # Fill every row gap
 set fillers {}
 foreach vt_tag {L R SL} {
