@@ -125,6 +125,27 @@ have sent the top round its whole flow again. So this run's top stands on
 the first views, while sign-off times it with the second, and ``make``
 rebuilds the top on the second views.
 
+Physical checks on this GDS
+---------------------------
+
+After the RTL and flow changes that follow this run, ``signoff run
+signoff/lovage_dpe.toml --only drc,lvs,routing,antenna,power,ir -j 4 --out
+build/signoff/lovage_dpe.old`` was run on this run's final database and GDS
+(lines in ``top_route_3_physical.txt``). It is no sign-off.
+
+- ``routing`` and ``lvs`` passed (each failed only on its pending row);
+  ``antenna`` has nothing to judge (the kit has no antenna rules).
+- ``drc`` (436 of the die's 2,178 windows, 3,903 s) failed one rule:
+  ``M6.W.2``, 1,948 M6 shapes over the deck's 640 nm width, all of them the
+  M6 pads of the grid's via stacks from M5 to the 1.6 um M8 straps (14 cut
+  rows, 1.54 um tall). The final stage now limits those vias to 6 rows
+  (624 nm).
+- ``power`` and ``ir`` could not run: Yosys refused the final netlist, in
+  which an instance and a net share a name (``clk_part_column0``). The same
+  naming of the clock tree's own buffers and nets left 41 nets partly
+  unannotated in the parasitics check; the tree's nets now take the suffix
+  ``_net``.
+
 .. image:: top_route_3_groute.png
    :width: 640
    :alt: top level at global route, eight partitions, the engine cluster at the spine centre and the stations in the channels
