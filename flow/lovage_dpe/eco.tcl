@@ -46,11 +46,102 @@ set balance_buffers [balance_clock $block $report_dir/5_eco_clock_balance.rpt]
 report_latency_groups $report_dir/5_eco_latency.rpt
 puts "eco: $balance_buffers clock delay buffers added"
 
+# Hold repair, with more room for held drivers than one call of
+# repair_hold_guarded gives (8). In the first run on top-route-4's route it
+# held 8 station outputs whose nets the pass-through keeps (RSZ-3009 on
+# pt_second[*]/QN) and stopped. A stopped call leaves its held nets held, so
+# each further call goes on from there; the nets are freed again at the end.
+proc repair_hold_rounds {block margin calls} {
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            dict set before [$net getName] 1
+        }
+    }
+    for {set call 0} {1} {incr call} {
+        if {![catch {repair_hold_guarded $block $margin} message]} {
+            break
+        }
+        if {$call >= $calls || ![string match *RSZ-3009* $message]} {
+            error $message
+        }
+        puts "eco: hold repair stopped on its held-driver limit; call [expr {$call + 2}] keeps those nets held"
+    }
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && ![dict exists $before [$net getName]]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+    puts "eco: hold repair held and then freed $released nets"
+    return $released
+}
+
 # Repair on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_hold_guarded $block 10
+# The stations' output nets are held through the hold repair. Behind them
+# lies only the held pass-through, and on top-route-4's route the repair
+# stopped on them again and again (RSZ-3009): 179 pt_out endpoints within the
+# 10 ps margin, none below +0.45 ps, and 357 pt_first inputs from pt_in
+# down to -17.9 ps, which the free first segment serves.
+set station_outputs {}
+foreach row {south north} {
+    for {set channel 0} {$channel < 3} {incr channel} {
+        foreach flop [station_registers $block u_pt_$row$channel] {
+            set net [[$flop findITerm QN] getNet]
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend station_outputs $net
+            }
+        }
+    }
+}
+puts "eco: [llength $station_outputs] station output nets held through the hold repair"
+repair_hold_rounds $block 10 8
+foreach net $station_outputs {
+    $net setDoNotTouch 0
+}
+
+# The scan chains string some spine registers' scan inputs behind a
+# station's output, and the held net kept the repair from those (top-route-4:
+# -22.8 ps at FF on pt_second[513] to an engine register's SI, the clock of
+# the spine register 78 ps later). Each load pin on a station output, other
+# than the pass-through's own repeater, that is still within the margin gets
+# delay buffers of its own, one at a time, at most four. The timer reads each
+# new net without parasitics and loses the old net's wire to the pin, so it
+# asks for more than the extracted design needs: tried on top-route-4's
+# route, the two scan inputs left got four each (-22.8 ps became -0.8 ps
+# without that wire, which gave 16.5 ps of the path).
+proc mend_station_loads {block nets margin_ps} {
+    global first_vt_tag
+    set cell BUFx2_ASAP7_75t_$first_vt_tag
+    set added 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "SI"} continue
+            set name [string map {\\ {}} [[$iterm getInst] getName]]/SI
+            for {set k 0} {$k < 4} {incr k} {
+                sta::find_timing
+                set slack [get_property [get_pins $name] slack_min]
+                if {$slack >= $margin_ps} break
+                set load [get_pins $name]
+                set box [[sta::sta_to_db_pin $load] getBBox]
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+                    -location [list $x $y] -buffer_name station_load_hold$added -net_name station_load_hold${added}_net
+                puts [format "eco: %s at %.1f ps, delay buffer station_load_hold%d" $name $slack $added]
+                incr added
+            }
+        }
+    }
+    return $added
+}
+set mended [mend_station_loads $block $station_outputs 10]
+puts "eco: $mended delay buffers on scan inputs behind the stations"
 
 # Only new and resized cells move in legalization, and the cells that the
 # route stage's repair left off the legal sites: it legalizes nothing after
