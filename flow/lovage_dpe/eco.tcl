@@ -197,6 +197,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Instances with a pin that the router found without an access point in an
+# earlier run of this stage (DRT-1231), on a net that the ECO had not touched:
+# their nets are routed again with the ECO's own. On top-route-4's route the
+# first run stopped so in its third pass, after 51 minutes.
+set access_retry_insts {u_engine.u_moments.beat\[76\]$_DFF_P_}
+proc add_instance_nets {touched_name inst} {
+    upvar $touched_name touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name $access_retry_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name to route again"
+    }
+    add_instance_nets touched $inst
+}
+
 set rerouted 0
 set pass_touched 0
 dict for {name net} $touched {
@@ -221,7 +243,34 @@ global_route -end_incremental
 if {!$changed_cells && ![llength $route_markers]} {
     puts "eco: nothing to repair"
 } else {
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 32 -verbose 1
+    # A pin without an access point (DRT-1231) sends its instance's nets
+    # back to global routing and detailed routing runs again, at most twice
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 32 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 2 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $log -> pin_inst]} {
+            error $message
+        }
+        set inst [$block findInst $pin_inst]
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin_inst, which is not in the database"
+        }
+        puts "eco: DRT-1231 on $pin_inst; its nets are routed again"
+        set again [dict create]
+        add_instance_nets again $inst
+        global_route -start_incremental
+        dict for {name net} $again {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+    }
     set markers [detailed_route_num_drvs]
     if {$markers} {
         save_stage 5_eco_failed
