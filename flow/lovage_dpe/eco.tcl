@@ -201,7 +201,7 @@ foreach inst [$block getInsts] {
 # earlier run of this stage (DRT-1231), on a net that the ECO had not touched:
 # their nets are routed again with the ECO's own. On top-route-4's route the
 # first run stopped so in its third pass, after 51 minutes.
-set access_retry_insts {u_engine.u_moments.beat\[76\]$_DFF_P_}
+set access_retry_insts [list {u_engine.u_moments.beat\[76\]$_DFF_P_}]
 proc add_instance_nets {touched_name inst} {
     upvar $touched_name touched
     foreach iterm [$inst getITerms] {
