@@ -43,7 +43,7 @@ lovage_dpe-floorplan: $(TOP)/2_floorplan.odb
 lovage_dpe-place: $(TOP)/3_place.odb
 lovage_dpe-cts: $(TOP)/4_cts.odb
 lovage_dpe-route: $(TOP)/5_route.odb
-lovage_dpe-eco: $(TOP)/5_eco.odb
+lovage_dpe-eco: $(TOP)/5_eco_slew.odb
 lovage_dpe-final: $(TOP)/6_final.odb
 lovage_dpe-gds: $(TOP)/6_final.gds
 lovage_dpe-report: $(TOP)/reports/6_final_timing.rpt
@@ -101,10 +101,22 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.spef FORCE
 	        flow/lovage_dpe/markers.tcl flow/lovage_dpe/balance.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco.tcl
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb FORCE
+# Parasitics of the ECO's database, and a slew round on them
+$(TOP)/5_eco.spef: $(TOP)/5_eco.odb FORCE
+	@$(STAGE) $(TOP)/5_eco_extract.stamp -out $@ \
+	    -in $(TOP)/5_eco.stamp flow/lovage_dpe/extract.tcl $(TOP_OPEN) \
+	    -- $(TOP_ENV) STAGE=5_eco $(OPENROAD) flow/lovage_dpe/extract.tcl
+
+$(TOP)/5_eco_slew.odb: $(TOP)/5_eco.spef FORCE
+	@$(STAGE) $(TOP)/5_eco_slew.stamp -out $@ \
+	    -in $(TOP)/5_eco_extract.stamp flow/lovage_dpe/eco_slew.tcl flow/lovage_dpe/stations.tcl \
+	        flow/lovage_dpe/markers.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco_slew.tcl
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco_slew.odb FORCE
 	@$(STAGE) $(TOP)/6_final.stamp \
 	    -out $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef \
-	    -in $(TOP)/5_eco.stamp flow/lovage_dpe/final.tcl flow/lovage_dpe/power_vias.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -in $(TOP)/5_eco_slew.stamp flow/lovage_dpe/final.tcl flow/lovage_dpe/power_vias.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/final.tcl
 
 # The partition's GDS goes in under each instance; stand-ins leave it empty.

@@ -109,3 +109,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 61 after detailed routing, 0 after each ECO run
      - not read
      - ``top_route_3.rst``
+   * - top-route-4
+     - ``lovage_dpe``
+     - GDS, whole sign-off run on the first final database
+     - +25.7 (own extraction, final); met in sign-off
+     - 0
+     - +0.6 (own extraction); -0.08 in sign-off
+     - none left by global route
+     - 0 after routing and after the ECO; M6.W.2 fixed in the final stage
+     - not read
+     - ``top_route_4.rst``

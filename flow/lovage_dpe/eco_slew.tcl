@@ -1,0 +1,221 @@
+# Slew round on the ECO's own parasitics
+#
+# The ECO stage's detailed route can take a rerouted net far round. On
+# top-route-4 two scan inputs came out over the 320 ps transition limit at
+# SS after it (pt_out[516] and pt_out[513], 352.6 and 349.8 ps, each at the
+# end of a long scan net whose driver switches in 31 ps). As at the
+# partition's slew round, repair_design cannot serve on read parasitics (it
+# falls back to wire-load models, EST-0027), so every input pin over 290 ps
+# on the extracted parasitics gets a buffer of its own, midway between its
+# driver and itself, and the nets on it are routed again.
+source flow/lovage_dpe/open.tcl
+source flow/lib/checks.tcl
+source flow/lovage_dpe/latency.tcl
+source flow/lovage_dpe/stations.tcl
+source flow/lovage_dpe/markers.tcl
+
+load_stage 5_eco
+read_spef $build_dir/5_eco.spef
+set ::clock_tree_built 1
+source flow/lovage_dpe/timing.tcl
+report_stage 5_eco_slew_before
+
+set block [ord::get_db_block]
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+}
+set routed [dict create]
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set slew_limit_ps 290
+set_max_transition $slew_limit_ps [current_design]
+set check [file join $report_dir 5_eco_slew_pins.rpt]
+report_check_types -max_slew -violators > $check
+set handle [open $check]
+set slow_pins {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend slow_pins $pin
+    }
+}
+close $handle
+set slow_pins [lsort -unique $slow_pins]
+
+# The pass-through keeps its runs
+hold_pass_through $block 1
+global_route -start_incremental
+set buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set index 0
+set partition_pins 0
+foreach name $slow_pins {
+    set pin [get_pins $name]
+    # A partition's pins have no transition limit in its views, and sign-off
+    # holds none there; their slew is listed in the report (up to 586 ps on
+    # din_data at SS on top-route-4's ECO database) and left to flat timing.
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $hardened} {
+        incr partition_pins
+        continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+        puts "eco_slew: $name is over $slew_limit_ps ps; it drives its net, whose over-limit loads are buffered"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] isDoNotTouch]} {
+        error "eco_slew: $name is over $slew_limit_ps ps on a held pass-through net"
+    }
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "eco_slew: the net of $name has no driving cell"
+    }
+    lassign [$iterm getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
+    insert_buffer -load_pins $pin -buffer_cell $buffer_cell -location [list $x $y] \
+        -buffer_name eco_slew_buf$index -net_name eco_slew_net$index
+    incr index
+}
+puts "eco_slew: [llength $slow_pins] pins over $slew_limit_ps ps on the extracted parasitics ($partition_pins of them on partitions, left), $index input pins buffered, listed in $check"
+
+# Last hold round on the pass-through
+# The ECO stage holds the stations' outputs through its hold repair, and
+# sign-off then read pt_second[23] to pt_out[23] at -0.08 ps at FF (the flow's
+# timer +0.56 ps on the same SPEF), with 759 ps of setup room. Each station
+# input whose hold slack at FF is under hold_floor_ps on the extracted
+# parasitics gets a delay buffer ahead of the first repeater on the previous
+# station's output, the one free net on that path (tried on top-route-4's
+# ECO database: pt_out[23] went to +10.6 ps, its setup room to 738 ps).
+set hold_floor_ps 5.0
+set setup_floor_ps 50.0
+set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set hold_index 0
+# The repeaters are held with the pass-through, and insert_buffer refuses a
+# load on a held cell (RSZ-3017): they are freed for these insertions only.
+hold_pass_through $block 0
+sta::find_timing
+foreach {station previous} {pt_second pt_first pt_out pt_second} {
+    set inputs [get_pins "$station\[*\]\$_DFF_P_/D"]
+    if {[llength $inputs] != 520} {
+        error "eco_slew: [llength $inputs] inputs of station $station, not 520"
+    }
+    foreach pin $inputs {
+        set hold [get_property $pin slack_min]
+        if {$hold >= $hold_floor_ps} continue
+        if {![regexp {\[([0-9]+)\]} [get_full_name $pin] -> bit]} {
+            error "eco_slew: no bit in [get_full_name $pin]"
+        }
+        set launch [sta::sta_to_db_pin [get_pins "$previous\[$bit\]\$_DFF_P_/QN"]]
+        set repeater NULL
+        foreach iterm [[$launch getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [$inst getPlacementStatus] eq "FIRM"
+                && [[$iterm getMTerm] getName] eq "A"} {
+                if {$repeater ne "NULL"} {
+                    error "eco_slew: two pass-through repeaters on the output of $previous\[$bit\]"
+                }
+                set repeater $iterm
+            }
+        }
+        if {$repeater eq "NULL"} {
+            error "eco_slew: no pass-through repeater on the output of $previous\[$bit\]"
+        }
+        set box [$repeater getBBox]
+        set x [ord::dbu_to_microns [$box xMin]]
+        set y [ord::dbu_to_microns [$box yMin]]
+        set load [get_pins [string map {\\ {}} [[$repeater getInst] getName]]/[[$repeater getMTerm] getName]]
+        insert_buffer -load_pins $load -buffer_cell $hold_cell -location [list $x $y] \
+            -buffer_name eco_pt_hold$hold_index -net_name eco_pt_hold_net$hold_index
+        sta::find_timing
+        set setup [get_property $pin slack_max]
+        puts [format "eco_slew: %s hold %.2f ps, delay buffer eco_pt_hold%d, setup room now %.1f ps" \
+            [get_full_name $pin] $hold $hold_index $setup]
+        if {$setup < $setup_floor_ps} {
+            error "eco_slew: [get_full_name $pin] keeps only $setup ps of setup room"
+        }
+        incr hold_index
+    }
+}
+hold_pass_through $block 1
+puts "eco_slew: $hold_index station inputs under $hold_floor_ps ps of hold got a delay buffer"
+
+# Only new cells move in legalization, and any left in the wrong
+# orientation for its row is turned in place
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+foreach inst [misoriented_cells $block] {
+    set location [$inst getLocation]
+    $inst setOrient [dict get $row_orient [lindex $location 1]]
+    $inst setLocation {*}$location
+}
+set still [illegal_cells $block $report_dir/5_eco_slew_placement.json]
+if {[llength $still]} {
+    error "eco_slew: [llength $still] cells off the legal sites after legalization"
+}
+
+# Wires of every net on a new or moved cell are routed again
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    # A new net behind a hold buffer joins the pass-through's trace and is
+    # held with it; only a held net from before this stage is an error
+    if {[$net isDoNotTouch] && [dict exists $nets_before $name]} {
+        error "eco_slew: a held pass-through net, $name, is on a changed cell"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+hold_pass_through $block 0
+puts "eco_slew: $changed_cells cells new or moved; wires of $rerouted nets removed"
+global_connect
+global_route -end_incremental
+
+if {$changed_cells} {
+    detailed_route -output_drc $report_dir/5_eco_slew_drc.rpt -droute_end_iter 32 -verbose 1
+    set markers [detailed_route_num_drvs]
+    if {$markers} {
+        save_stage 5_eco_slew_failed
+        error "eco_slew: $markers DRC markers left after detailed routing, listed in $report_dir/5_eco_slew_drc.rpt"
+    }
+}
+save_stage 5_eco_slew
