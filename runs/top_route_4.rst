@@ -130,6 +130,30 @@ Checks read before this record was written:
 - rtl: 200 registers unmatched, all behind the distributor's ``count``
   register, which has no partner in the RTL; 50 CORDIC stages undecided.
 - ir: 4.17% on VDD and 5.86% on VSS, against the top's 2% share of 3%.
+  The worst nodes are the eight partitions, each entering the analysis at
+  one node at its centre with its whole current; the top's own cells reach
+  1.8% on VDD and 3.5% on VSS, worst at the west edge, 50 um from the
+  nearest VSS bump.
+- drc (436 of 2,178 windows, 2,659 s): ``M6.W.2`` on 1,954 grid stacks and
+  ``V7.M7.EN.1`` on 795. Limiting the stack's vias had not been enough: each
+  stack also has an M6 patch (a DRCFILL shape of the grid) of the old
+  1.54 um height, and the V7 rows, left at 14, then stood outside the M7 of
+  the 6-row V6 via. The final stage now cuts the V7 rows and the patches
+  too (tried on the ECO database: 7,655 patches cut to 624 nm).
+- levels: the partition's whole run (part-signoff-2) predates the top's RTL
+  change, so it is made again.
+- goals passed; faults has nothing listed; record wrote 14 figures to
+  ``runs/signoff.csv``.
+
+The run ended ``SIGNOFF FAIL``.
+
+``make check-flat-timing check-scan check-netlist-latency`` ran on the same
+final database beside it. Flat timing met setup in all four runs (func at
+SS +6.8 ps) with every driver annotated, and missed hold by -1.0 ps at SS on
+``column_rd_data[273]`` (a partition's bank-read output into the spine's
+return register) and by -0.1 ps at FF on ``pt_out[23]``; hold inside every
+partition copy was +28.9 ps. The partition's nine scan chains shifted
+cleanly (795 flops each and 43 on the ring chain).
 
 A stage ``5_eco_slew`` now follows the ECO: it buffers every standard-cell
 input over 290 ps on the ECO's own extraction (here the two scan inputs;
