@@ -152,8 +152,13 @@ final database beside it. Flat timing met setup in all four runs (func at
 SS +6.8 ps) with every driver annotated, and missed hold by -1.0 ps at SS on
 ``column_rd_data[273]`` (a partition's bank-read output into the spine's
 return register) and by -0.1 ps at FF on ``pt_out[23]``; hold inside every
-partition copy was +28.9 ps. The partition's nine scan chains shifted
-cleanly (795 flops each and 43 on the ring chain).
+partition copy was +28.9 ps. Scan shift passed on every chain of the
+partition alone (eight of 795 flops and the ring chain of 43) and of the
+whole block (eight of 7,077 or 7,078 flops and the ring chain of 395; all
+57,015 scan flops on the chains). Netlist latency passed on both routed
+netlists: ``pt_out`` three cycles behind ``pt_in`` over 598 cycles with no
+wrong bit, and every partition's bank read in the engine 8 cycles after
+its request.
 
 A stage ``5_eco_slew`` now follows the ECO: it buffers every standard-cell
 input over 290 ps on the ECO's own extraction (here the two scan inputs;
