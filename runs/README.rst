@@ -119,3 +119,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 after routing and after the ECO; M6.W.2 fixed in the final stage
      - not read
      - ``top_route_4.rst``
+   * - part-signoff-3
+     - ``dpe_part``
+     - whole sign-off run again on the top's new RTL: PASS
+     - +6.8
+     - 0
+     - +8.1
+     - none
+     - 0 (48 of 240 windows)
+     - 6,883
+     - ``part_signoff_3.rst``
