@@ -165,8 +165,26 @@ input over 290 ps on the ECO's own extraction (here the two scan inputs;
 283 partition input pins over 290 ps are left, since neither the views nor
 sign-off limit them), and puts a delay buffer ahead of the first repeater
 of the previous station for each station input under 5 ps of hold (45
-here, ``pt_out[23]`` first, each keeping over 735 ps of setup room). Its
-results are not in this record.
+here, ``pt_out[23]`` first, each keeping over 735 ps of setup room).
+
+Slew round and second final database
+------------------------------------
+
+The ``5_eco_slew`` stage needed three tries before it ran through: the
+first buffered all 286 pins over 290 ps, 283 of them partition inputs with
+no limit (it now leaves those); the second matched no station input (an
+escaped pattern; it now fails unless it finds all 520), and the third
+could not buffer a held repeater's input (``RSZ-3017``; the pass-through is
+now freed for those insertions only). The fourth buffered the two scan
+inputs, put 45 delay buffers ahead of the stations' first repeaters, and
+its detailed route ended with no marker (87, 28, 28, 0) in 3,809 s.
+
+The final stage then cut the grid's V5, V6 and V7 vias of the M5-to-M8
+stacks to 6 rows and 7,655 M6 patches to 624 nm. On its own extraction the
+second final database has setup +25.7 ps at SS, hold +5.0 ps at FF and no
+pin over a slew, capacitance or fanout limit. A second whole run,
+``signoff run signoff/lovage_dpe.toml --out build/signoff/lovage_dpe.full2
+--record -j 14``, was started on it.
 
 .. image:: top_route_4_final.png
    :width: 640
