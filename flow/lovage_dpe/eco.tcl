@@ -214,7 +214,9 @@ proc add_instance_nets {touched_name inst} {
 foreach name $access_retry_insts {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco: no instance $name to route again"
+        # A hint from an earlier database; the retry below still serves
+        puts "eco: no instance $name in this database; not routed again ahead of time"
+        continue
     }
     add_instance_nets touched $inst
 }

@@ -2,6 +2,16 @@
 
 read_constraints func
 
+# The partition's timing view gives each output one delay, which is the late
+# one: at SS, u_part6's clock pin to brd_data[17] reads 360 ps in the view
+# against 334 ps through the routed partition flat, before derating. Hold into
+# the top's registers behind the partitions was then 26 ps better here than
+# flat (top-route-4's second final: column_rd_data[273] met by 30 ps in the
+# flow, missed by 1.1 ps flat). The flow takes the partitions' early delays at
+# 0.88 in place of the constraints' 0.95, so that hold repair sees them as
+# flat timing does. Sign-off's constraints are unchanged.
+set_timing_derate -early -cell_delay 0.88 [get_cells -filter "ref_name == $hardened" *]
+
 # scan_en stays free, as in placement, so shift paths get hold repair. Sign-off
 # holds it constant in each mode.
 unset_case_analysis [get_ports scan_en]
