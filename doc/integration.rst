@@ -50,5 +50,13 @@ Power
 -----
 
 The top's M8 and M9 mesh is fed at the chip's bumps. The block's IR-drop
-figures assume one VDD and one VSS bump site every 50 um on M9. The static drop
-budget is 3% per rail, shared as 1% in a partition and 2% at the top.
+figures assume bump sites on a 25 um grid over the block, VDD and VSS
+alternating along x: VDD at x = 25 + 50i um and VSS at x = 50i um, both at
+y = 12.5 + 25j um from the block's lower left corner, each rail thus every
+50 um in x and 25 um in y. Each bump has a pad of 12 um on the M9 strap of its
+own net (VDD straps centred on x = 5 + 10k um, VSS on x = 10k um), and the
+analysis feeds it at four points on that strap, 6 and 2 um either side of the
+site. The first plan's pattern (one VDD and one VSS site every 50 um in both
+directions) carries about 190 mW at 2% drop, under the 345 mW that the block
+draws in its workload. The static drop budget is 3% per rail, shared as 1% in
+a partition and 2% at the top.

@@ -208,8 +208,33 @@ Power
 The requirements allow 3% static drop per rail, shared as 1% in a partition
 and 2% at the top, because the drops add. The SRAMs count 1.5 mW
 (256x128) and 1.0 mW (128x64) each for the IR analysis, 6.0 mW a partition
-and 56 mW for the block's 40 SRAMs. The top's M8 and M9 mesh is fed at one VDD
-and one VSS bump site every 50 um on M9.
+and 56 mW for the block's 40 SRAMs.
+
+The plan's first bump pattern (one VDD and one VSS site every 50 um on M9, one
+feed point a bump) holds about 190 mW at 2% drop. The block's whole run on
+top-route-4 measured 345 mW, so the integration notes state a denser
+pattern: bump sites on a 25 um grid, VDD and VSS alternating along x (each
+rail every 50 um in x and 25 um in y), each with a 12 um pad on an M9 strap
+of its own net. The drop analysis feeds each pad at four points on the strap
+under it (tools/bump_sources.py writes them into the sign-off configuration).
+
+The top's grid: M8 and M9 straps 1.6 um wide, 10 um apart for each net,
+VDD and VSS alternating; via stacks from M8 to the top's own M5 straps in the
+spine, channels and edge strips, and to every crossing with a partition's M5
+supply pin. The drop analysis takes a partition's current into each of its
+M5 pins at the pin's middle, and the pins are 0.12 um straps, so each pin
+also gets a centre stack: six V5 rows at the pin's middle to an M6 pad beside
+the pin, ten columns of V6 and V7 (each column on its own M7 line, since the
+deck wants V6 as wide as its M7) and an M8 finger from the columns to the
+nearest M8 strap of the pin's net. VSS pads and fingers lie west of their
+pin and VDD ones east; the M8 mesh sits 0.57 um below the M9 pattern's offset,
+so that both partition rows' pin middles fall near the middle of a gap
+between a VSS and a VDD strap and the fingers keep the deck's 1 um M8
+spacing from the other net. On top-route-4's final database with the denser
+bumps, the drop analysis (run by hand on that database, with the stacks
+added to it in the same session) read 3.70% on VSS and 3.71% on VDD without
+the stacks, worst at the partitions' nodes, and 1.68% and 1.73% with them.
+The whole run on the rebuilt top gives the record's figure.
 
 Scan
 ----
