@@ -200,8 +200,11 @@ foreach inst [$block getInsts] {
 # Instances with a pin that the router found without an access point in an
 # earlier run of this stage (DRT-1231), on a net that the ECO had not touched:
 # their nets are routed again with the ECO's own. On top-route-4's route the
-# first run stopped so in its third pass, after 51 minutes.
-set access_retry_insts [list {u_engine.u_moments.beat\[76\]$_DFF_P_}]
+# first run stopped so in its third pass, after 51 minutes. On top-route-5's
+# route it stopped at 40% of the first pass on engine_rd_data[86]'s scan
+# input; the retry below then started from the half-routed state (6,179
+# markers) and ended with 72 that its stubborn-tile passes could not clear.
+set access_retry_insts [list {u_engine.u_moments.beat\[76\]$_DFF_P_} {engine_rd_data\[86\]$_DFF_P_}]
 proc add_instance_nets {touched_name inst} {
     upvar $touched_name touched
     foreach iterm [$inst getITerms] {
