@@ -129,3 +129,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 (48 of 240 windows)
      - 6,883
      - ``part_signoff_3.rst``
+   * - top-route-5
+     - ``lovage_dpe``
+     - ECO (first run stopped with 72 markers; second run under way)
+     - +13.1 at global route (flow's timer)
+     - 0
+     - -9.3 at global route; +3.9 after the ECO's hold repair (flow's timer)
+     - none left by global route
+     - 0 after routing; 72 after the first ECO run
+     - 5,097 (routed, taps included)
+     - ``top_route_5.rst``

@@ -1,0 +1,113 @@
+top-route-5: the top rebuilt with centre stacks, a denser bump pattern and register-mapped memories
+===================================================================================================
+
+``lovage_dpe`` was rebuilt from synthesis with ``make lovage_dpe`` on the views
+of the signed-off partition (part-signoff-3, unchanged), at commit
+``ae5ab42`` (flow) with ``ce0d210`` for the second ECO run. The RTL is
+unchanged since its freeze at ``bb2943e``. This record covers the run up to
+the ECO stage; the ECO stage's second run, the slew round, the final stage
+and the whole sign-off run had not ended when it was written.
+
+What changed against top-route-4, and why
+-----------------------------------------
+
+- Synthesis (``flow/lovage_dpe/synth.tcl``): ``proc -norom`` and ``memory
+  -nordff`` run ahead of the generic synthesis. Yosys had folded the
+  distributor's read pointer into the queue's read port and the log2 and exp2
+  tables' address and data registers into theirs, and brought them back
+  under new names (``_36405_``, ``_36406_``, ``u_log2.correction``); the
+  sign-off ``rtl`` check of top-route-4 could then match 200 registers
+  behind them to nothing. The top now synthesizes to 23,019 cells (22,696 in
+  top-route-4) and 5,868 registers (5,814).
+- Sign-off configuration: u_part0's nine scan inputs are held at 0 in the
+  comparisons (``[[inserted]]``). The top's own chain registers stand ahead
+  of them since placement, and the partition reads them only while
+  ``scan_en`` is 1.
+- Power grid (``flow/lovage_dpe/pdn.tcl``): a centre stack on each of the
+  partitions' 448 M5 supply pins (six V5 rows at the pin's middle, an M6 pad,
+  ten V6/V7 columns on M7 lines of their own, an M8 finger to the nearest
+  strap of the pin's net), and the M8 mesh 0.57 um lower, so that the
+  fingers keep the deck's 1 um M8 spacing. The drop analysis takes each
+  partition's current into the middle of each pin, 2.4 um of 0.12 um strap
+  from the nearest stack; top-route-4's partitions' nodes dropped 20 mV on
+  VSS there even with every M9 strap fed.
+- Bump pattern (integration notes, Power): bump sites on a 25 um grid, VDD
+  and VSS alternating along x, each fed at four points under its 12 um pad
+  (``tools/bump_sources.py``). The plan's first pattern holds about 190 mW
+  at 2% drop; the block draws 345 mW in its workload.
+- Flow timing (``flow/lovage_dpe/timing.tcl``): the partitions' early delays
+  are derated to 0.88 in place of 0.95. The views give each output one
+  (late) delay: u_part6's clock pin to ``brd_data[17]`` reads 360 ps at SS
+  in the view and 334 ps flat, and ``column_rd_data[273]`` met hold by
+  29.9 ps in the flow while flat timing missed it by 1.1 ps.
+
+Checks on the way (each run by hand, on this run's databases)
+-------------------------------------------------------------
+
+- ``signoff run signoff/lovage_dpe.toml --only equiv,rtl -D stage=4_cts``:
+  equiv passed every item (every output, register, clock, reset and macro
+  input proved); rtl passed every item, 89 of 19,188 compare points on
+  20,000 random cycles. Both failed only their ``pending/*`` item, since
+  the rows were still listed; the rows were then removed.
+- The same comparison on top-route-4's final database with only the scan
+  hold added passed equiv's macro item (26 s).
+- ``signoff run ... --only rtl -D stage=2_floorplan`` on a floorplan built
+  from the new synthesis (in a scratch checkout) passed before the run
+  started.
+- IR drop by hand: sign-off's own drop script of top-route-4's whole run
+  (its instance powers, 344 mW matched by name), pointed at this run's
+  clock-tree database with the new feed points: 1.60% on VSS and 1.67% on
+  VDD, worst at the partitions' nodes (``u_part4`` 11.2 mV on VSS). The
+  top's share is 2.0%. ``signoff run --only ir`` on the routed database
+  could not count 296 repair buffers, whose supply pins are joined only in
+  the ECO stage, so no sign-off figure exists yet.
+- DRC of the centre stacks: the kit's deck of the flow
+  (``platforms/asap7/drc/asap7.lydrc``) on three 40 x 15 um windows of a GDS
+  streamed from the floorplan database with the partition's GDS merged: no
+  M6, M7, M8, V6 or V7 marker from the stacks once the M8 mesh had moved
+  (the first try, with the mesh in place, broke M8.S.8 at the fingers 0.665
+  um from the other net's strap). The windows' other markers are the
+  partition's cells cut at the window's edge, pdngen's M6 patches that the
+  final stage cuts to 624 nm, and the stock V5.M6.AUX.2 and V7.M8.AUX.2.
+- CI: ``.ci/run`` from a clean clone at ``4bd6750`` with an empty HOME:
+  ``ci: 5 passed, 0 failed`` in 18 min 38 s.
+
+Stages
+------
+
+============================ ========== ==================================================
+stage                        time       result
+============================ ========== ==================================================
+synthesis                    36 s       23,019 cells
+floorplan and grid           26 s       448 centre stacks
+placement                    879 s      setup -0.1 ps, hold +9.4 ps (ideal clocks)
+clock tree                   402 s      setup +2.8 ps, hold +15.0 ps; 2,791 hold buffers
+global and detailed route    5,363 s    no overflow (M6 17.2%, M7 1.8% of resources);
+                                        detailed route 6,097 markers after its first
+                                        pass, none after the fourth; setup +13.1 ps,
+                                        hold -9.3 ps at FF (TNS -629.8 ps) on the
+                                        flow's timer
+ECO, first run               ~6,100 s   clock balance: 5 delay buffers (station columns
+                                        south0, north0 and north1 early by 21.5 to
+                                        27.7 ps, the result stage's gate by 50.1 ps);
+                                        446 hold buffers, hold +3.9 ps at FF on the
+                                        flow's timer; detailed route stopped at 40% of
+                                        its first pass on ``engine_rd_data[86]``'s
+                                        scan input (DRT-1231), and the retry from the
+                                        half-routed state went from 6,179 markers to
+                                        72, which its stubborn-tile passes left (shorts and
+                                        spacing on M1 to M4, mostly clock nets against
+                                        the rails in the spine). Saved as
+                                        ``5_eco_failed.odb``.
+ECO, second run              running    that instance's nets routed again ahead of time
+============================ ========== ==================================================
+
+The route's layout picture is ``top_route_5_route.png``.
+
+Open
+----
+
+Until the ECO, the slew round and the final stage have run and the whole
+sign-off run has read the final database, the top's figures of record stay
+those of top-route-4 (``top_route_4.rst``), and ``signoff/pending`` keeps its
+rows for ir, flat timing and the targets.
