@@ -99,8 +99,22 @@ ECO, first run               ~6,100 s   clock balance: 5 delay buffers (station 
                                         spacing on M1 to M4, mostly clock nets against
                                         the rails in the spine). Saved as
                                         ``5_eco_failed.odb``.
-ECO, second run              running    that instance's nets routed again ahead of time
+ECO, second run              running    that instance's nets routed again ahead of time;
+                                        detailed route 275 markers after its first pass,
+                                        65 after the second, then DRT-1231 again in the
+                                        third, on ``u_distributor.entry[0][8]``'s pin,
+                                        and the retry from that state read 3,001 markers
+                                        at 70% of its first pass
 ============================ ========== ==================================================
+
+Both stops were on pins of cells that the ECO had not moved (a scan input and
+a queue register), whose nets it had not routed again, beside cells that it
+had added or moved. The retry then starts from a half-routed die. The mend,
+for the next run of this stage: route again, ahead of the first pass, the
+nets of every cell within a few rows of a new or moved cell, so that no
+unmoved pin is left boxed in by the new wiring; and, where a pass still stops
+so, go back to the database as it was before detailed routing rather than
+retry on the half-routed one.
 
 The route's layout picture is ``top_route_5_route.png``.
 
