@@ -131,11 +131,11 @@ that rests on the typical-only SRAM view is an estimate.
      - ``part_signoff_3.rst``
    * - top-route-5
      - ``lovage_dpe``
-     - ECO (first run stopped with 72 markers; second run under way)
+     - ECO, stopped twice (72 and 62 markers left after a DRT-1231 retry)
      - +13.1 at global route (flow's timer)
      - 0
      - -9.3 at global route; +3.9 after the ECO's hold repair (flow's timer)
      - none left by global route
-     - 0 after routing; 72 after the first ECO run
+     - 0 after routing; 72 and 62 after the two ECO runs
      - 5,097 (routed, taps included)
      - ``top_route_5.rst``

@@ -5,8 +5,10 @@ top-route-5: the top rebuilt with centre stacks, a denser bump pattern and regis
 of the signed-off partition (part-signoff-3, unchanged), at commit
 ``ae5ab42`` (flow) with ``ce0d210`` for the second ECO run. The RTL is
 unchanged since its freeze at ``bb2943e``. This record covers the run up to
-the ECO stage; the ECO stage's second run, the slew round, the final stage
-and the whole sign-off run had not ended when it was written.
+the ECO stage, which stopped twice with markers left (below); the slew
+round, the final stage and the whole sign-off run have not run on it. The
+route (``5_route.odb``) stands, and the next run of the ECO stage starts
+from it.
 
 What changed against top-route-4, and why
 -----------------------------------------
@@ -99,12 +101,14 @@ ECO, first run               ~6,100 s   clock balance: 5 delay buffers (station 
                                         spacing on M1 to M4, mostly clock nets against
                                         the rails in the spine). Saved as
                                         ``5_eco_failed.odb``.
-ECO, second run              running    that instance's nets routed again ahead of time;
+ECO, second run              ~7,800 s   that instance's nets routed again ahead of time;
                                         detailed route 275 markers after its first pass,
                                         65 after the second, then DRT-1231 again in the
-                                        third, on ``u_distributor.entry[0][8]``'s pin,
-                                        and the retry from that state read 3,001 markers
-                                        at 70% of its first pass
+                                        third, on ``u_distributor.entry[0][8]``'s pin;
+                                        the retry from that state went from 6,169 markers
+                                        to 62, which its stubborn-tile passes left (clock
+                                        nets against the rails and signal nets, M1 to
+                                        M4), and the stage stopped again
 ============================ ========== ==================================================
 
 Both stops were on pins of cells that the ECO had not moved (a scan input and
