@@ -101,7 +101,7 @@ ECO, first run               ~6,100 s   clock balance: 5 delay buffers (station 
                                         spacing on M1 to M4, mostly clock nets against
                                         the rails in the spine). Saved as
                                         ``5_eco_failed.odb``.
-ECO, second run              ~7,800 s   that instance's nets routed again ahead of time;
+ECO, second run              ~8,500 s   that instance's nets routed again ahead of time;
                                         detailed route 275 markers after its first pass,
                                         65 after the second, then DRT-1231 again in the
                                         third, on ``u_distributor.entry[0][8]``'s pin;
