@@ -63,6 +63,13 @@ Checks on the way (each run by hand, on this run's databases)
   top's share is 2.0%. ``signoff run --only ir`` on the routed database
   could not count 296 repair buffers, whose supply pins are joined only in
   the ECO stage, so no sign-off figure exists yet.
+- ``signoff run signoff/lovage_dpe.toml --only ir -D stage=5_eco_failed``
+  on the database that the second ECO run saved with its 62 markers (every
+  ECO cell joined to the supplies): drop/VDD 1.6709% (11.7 mV at
+  ``u_part5``), drop/VSS 1.6061% (11.2 mV at ``u_part4``), both within the
+  2% share, at 346 mW over the 676 feed points of each rail. The check
+  failed only its ``pending/*`` item, since the ir row is still listed
+  (``top_route_5_ir.txt``).
 - DRC of the centre stacks: the kit's deck of the flow
   (``platforms/asap7/drc/asap7.lydrc``) on three 40 x 15 um windows of a GDS
   streamed from the floorplan database with the partition's GDS merged: no
