@@ -79,7 +79,8 @@ Checks on the way (each run by hand, on this run's databases)
   partition's cells cut at the window's edge, pdngen's M6 patches that the
   final stage cuts to 624 nm, and the stock V5.M6.AUX.2 and V7.M8.AUX.2.
 - CI: ``.ci/run`` from a clean clone at ``4bd6750`` with an empty HOME:
-  ``ci: 5 passed, 0 failed`` in 18 min 38 s.
+  ``ci: 5 passed, 0 failed`` in 18 min 38 s, and again at ``41fe274`` (the
+  ECO stage's access-retry entry and the records since) in 19 min 45 s.
 
 Stages
 ------
