@@ -204,6 +204,9 @@ foreach inst [$block getInsts] {
 # route it stopped at 40% of the first pass on engine_rd_data[86]'s scan
 # input; the retry below then started from the half-routed state (6,179
 # markers) and ended with 72 that its stubborn-tile passes could not clear.
+# Since then the detailed route below routes every net but the pass-through's
+# again (remove_routed_wires in markers.tcl), and these nets get new global
+# routes as well.
 set access_retry_insts [list {u_engine.u_moments.beat\[76\]$_DFF_P_} {engine_rd_data\[86\]$_DFF_P_}]
 proc add_instance_nets {touched_name inst} {
     upvar $touched_name touched
@@ -248,6 +251,7 @@ global_route -end_incremental
 if {!$changed_cells && ![llength $route_markers]} {
     puts "eco: nothing to repair"
 } else {
+    remove_routed_wires $block $pass_runs
     # A pin without an access point (DRT-1231) sends its instance's nets
     # back to global routing and detailed routing runs again, at most twice
     for {set attempt 0} {1} {incr attempt} {

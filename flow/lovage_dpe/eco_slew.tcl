@@ -205,12 +205,21 @@ dict for {name net} $touched {
         incr rerouted
     }
 }
+set pass_runs {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [dict exists $nets_before [$net getName]]} {
+        lappend pass_runs $net
+    }
+}
 hold_pass_through $block 0
 puts "eco_slew: $changed_cells cells new or moved; wires of $rerouted nets removed"
 global_connect
 global_route -end_incremental
 
 if {$changed_cells} {
+    # As in the ECO stage, the block is routed again whole from its guides
+    # (see remove_routed_wires in markers.tcl)
+    remove_routed_wires $block $pass_runs
     detailed_route -output_drc $report_dir/5_eco_slew_drc.rpt -droute_end_iter 32 -verbose 1
     set markers [detailed_route_num_drvs]
     if {$markers} {
