@@ -53,11 +53,13 @@ set partition_pins 0
 foreach name $slow_pins {
     set pin [get_pins $name]
     # A partition's pins have no transition limit in its views, and sign-off
-    # holds none there; their slew is listed in the report (up to 586 ps on
-    # din_data at SS on top-route-4's ECO database) and left to flat timing.
+    # holds none there, but the cells behind them have Liberty's 320 ps: on
+    # top-route-4's final database flat timing found 210 pins inside the
+    # partitions over it at SS, up to 588.6 ps at u_part0's first hold
+    # buffer on din_data, whose input pin here read 586 ps. They are
+    # buffered as any other load, and counted.
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $hardened} {
         incr partition_pins
-        continue
     }
     if {[get_property $pin direction] ne "input"} {
         puts "eco_slew: $name is over $slew_limit_ps ps; it drives its net, whose over-limit loads are buffered"
@@ -84,7 +86,7 @@ foreach name $slow_pins {
         -buffer_name eco_slew_buf$index -net_name eco_slew_net$index
     incr index
 }
-puts "eco_slew: [llength $slow_pins] pins over $slew_limit_ps ps on the extracted parasitics ($partition_pins of them on partitions, left), $index input pins buffered, listed in $check"
+puts "eco_slew: [llength $slow_pins] pins over $slew_limit_ps ps on the extracted parasitics ($partition_pins of them on partitions), $index input pins buffered, listed in $check"
 
 # Last hold round on the pass-through
 # The ECO stage holds the stations' outputs through its hold repair, and

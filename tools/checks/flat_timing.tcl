@@ -152,6 +152,27 @@ report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fano
 report_checks -path_delay min -group_path_count 30 -format end >> $out_dir/$tag.paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $out_dir/$tag.paths.rpt
 
+# Transition at every leaf pin, the partitions' own cells included, against
+# Liberty's and the constraints' limits. The partition's timing views carry
+# no limit on its input pins, so only a flat run sees the slew that the top's
+# nets bring into each copy.
+set slew_failing [sta::max_slew_violation_count]
+report_check_types -max_slew -violators -digits 1 > $out_dir/$tag.slew.rpt
+set slew_worst "none"
+if {$slew_failing} {
+    set handle [open $out_dir/$tag.slew.rpt]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            set slew_worst "$pin at $slew ps against $limit ps"
+            break
+        }
+    }
+    close $handle
+    if {$slew_worst eq "none"} {
+        stop "$slew_failing pins over their transition limit, but no violator parsed from $out_dir/$tag.slew.rpt"
+    }
+}
+
 # Hold inside each partition
 # Paths from a copy's registers to its own registers and SRAMs, set beside
 # the partition's own hold figure from its flow at the fast corner. A copy
@@ -192,13 +213,14 @@ report_clock_skew -[dict get {ss setup ff hold} $corner] -digits 1 > $out_dir/$t
 
 # Summary
 set passed [expr {[dict get $results setup failing] == 0 && [dict get $results hold failing] == 0 \
-    && [dict get $results setup slack] >= 0 && [dict get $results hold slack] >= 0 && $unannotated <= $unannotated_limit}]
+    && [dict get $results setup slack] >= 0 && [dict get $results hold slack] >= 0 && $unannotated <= $unannotated_limit \
+    && $slew_failing == 0}]
 set verdict [expr {$passed ? "PASS" : "FAIL"}]
 set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 set worst_inside [tcl::mathfunc::min {*}[dict values $inside]]
-set summary [format "flat timing %-9s %s  setup WNS %7.1f ps (%d failing), hold WNS %6.1f ps (%d failing), %d drivers without parasitics (at most %d), clocks %s" \
+set summary [format "flat timing %-9s %s  setup WNS %7.1f ps (%d failing), hold WNS %6.1f ps (%d failing), %d pins over their transition limit, %d drivers without parasitics (at most %d), clocks %s" \
     $tag $verdict [dict get $results setup slack] [dict get $results setup failing] [dict get $results hold slack] \
-    [dict get $results hold failing] $unannotated $unannotated_limit $clocks]
+    [dict get $results hold failing] $slew_failing $unannotated $unannotated_limit $clocks]
 set out [open $out_dir/$tag.summary w]
 puts $out $summary
 puts $out "partition: [lindex [dict get $sources dpe_part] 3]"
@@ -206,6 +228,7 @@ puts $out "top: [lindex [dict get $sources lovage_dpe] 3]"
 puts $out "stamps: [lindex [dict get $sources dpe_part] 4] / [lindex [dict get $sources lovage_dpe] 4]"
 puts $out "worst setup endpoint: [dict get $results setup endpoint]"
 puts $out "worst hold endpoint: [dict get $results hold endpoint]"
+puts $out "transition: $slew_failing pins over their limit, worst $slew_worst"
 set copies [join [lmap instance $part_instances {format "%s %.1f" $instance [dict get $inside $instance]}] ", "]
 if {$own_hold ne ""} {
     puts $out [format "hold inside the partitions: %s ps; the partition alone (%s) %.1f ps, worst copy %+.1f ps from it" \
