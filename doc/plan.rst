@@ -172,17 +172,22 @@ The margins cover what global routing moved at the top (up to 25 ps of
 setup and 31 ps of hold on the worst port of most groups) and the half delay
 buffer that the top's clock balancing leaves on each branch.
 
-The result is ``constraints/dpe_part.budgets.tcl``. It is looser than the
-fixed share on the partition's outputs, because every output goes to a
-station in the spine, and tighter on ``rst_n``, ``brd_req_addr``,
-``brd_req_sel`` and ``din_data``, which one spine station serves for all eight
-copies. The top also balances its registers against the partition's longest
-clock path (284 ps at SS) rather than the mean (231 ps), which costs every
-input about 53 ps. The signed-off partition still carries the fixed share.
-The budgets go into its constraints once the top has given back what it can
-(balancing on the mean arrival, request and broadcast stations nearer the
-outer columns), because at today's derived figures the routed partition
-misses setup on ``rst_n`` and the bank-read requests by up to 62 ps.
+The result is ``constraints/dpe_part.budgets.tcl``, last derived from the
+routed top of run top-route-5 with its extracted parasitics. Every core
+port's setup budget there lies within the fixed share (the largest input
+delay, ``din_data``'s, at 534 ps; the outputs at 170 to 541 ps), while the
+ring's data ports take 5.04 to 5.07 ns of the 10 ns ring period against its
+4 ns share. The routed partition of part-signoff-3 meets every setup budget,
+by 122.6 ps at worst at SS (``tools/checks/budget_slack.tcl``). The hold side differs: the top's
+registers behind the partition's outputs and the resets' spine drivers ask
+negative minimums (down to -80 ps on ``brd_data`` and -46 ps on ``rst_n``)
+where the fixed share has 0, and at FF the partition misses them on 132
+ports by up to 32.6 ps, within the 40 ps hold margin. The top balances its
+registers against the partition's clock pins plus 278 ps at SS, against a
+mean arrival of 231 ps at the partition's registers. The signed-off
+partition still carries the fixed share; the budgets go into its
+constraints with its next rebuild, which then repairs hold to those
+minimums, and the top is rebuilt on its views.
 
 Resets and settings
 -------------------
