@@ -120,13 +120,19 @@ ECO, second run              ~8,500 s   that instance's nets routed again ahead 
 ============================ ========== ==================================================
 
 Both stops were on pins of cells that the ECO had not moved (a scan input and
-a queue register), whose nets it had not routed again, beside cells that it
-had added or moved. The retry then starts from a half-routed die. The mend,
-for the next run of this stage: route again, ahead of the first pass, the
-nets of every cell within a few rows of a new or moved cell, so that no
-unmoved pin is left boxed in by the new wiring; and, where a pass still stops
-so, go back to the database as it was before detailed routing rather than
-retry on the half-routed one.
+a queue register), whose nets it had not routed again. Measured afterwards
+between ``5_route.odb`` and ``5_eco_failed.odb`` (the second run's 451
+new, resized or moved cells), the nearest such cell stood 9.7 um from
+``engine_rd_data[86]`` and 15.2 um from ``u_distributor.entry[0][8]``
+(Manhattan gap between outlines), so the stops are not from new
+neighbours. The incremental route's passes went over
+the whole die (30 and 32 minutes, against 34 and 35 for the route stage's
+first two passes on an empty die), and a retry from the half-routed state
+could not clear its last markers. The mend, for the next run of this
+stage: remove the wires of every net but the pass-through's long runs after
+the ECO's global route and route the whole block again from its guides, in
+both the ECO and the slew round (``remove_routed_wires`` in
+``flow/lovage_dpe/markers.tcl``).
 
 The route's layout picture is ``top_route_5_route.png``.
 
