@@ -30,7 +30,7 @@ PART := build/dpe_part
 PART_ENV := env DESIGN=dpe_part BUILD_DIR=$(PART)
 PART_SETUP := flow/lib/platform.tcl flow/dpe_part/setup.tcl
 PART_OPEN := flow/lib/open.tcl flow/lib/report.tcl flow/lib/checks.tcl $(PART_SETUP)
-PART_TIMING := flow/dpe_part/timing.tcl constraints/dpe_part.func.sdc $(SIGNOFF_SDC)
+PART_TIMING := flow/dpe_part/timing.tcl constraints/dpe_part.func.sdc constraints/dpe_part.budgets.tcl $(SIGNOFF_SDC)
 
 PART_VIEWS := $(PART)/6_final.gds $(PART)/dpe_part.lef \
     $(PART)/dpe_part_slow.lib $(PART)/dpe_part_typical.lib $(PART)/dpe_part_fast.lib
@@ -120,7 +120,7 @@ $(PART)/6_final.gds: $(PART)/6_final.def FORCE
 # One session a corner, with only that corner loaded
 $(PART)/dpe_part_%.lib: $(PART)/6_final.odb FORCE
 	@$(STAGE) $(PART)/6_views_$*.stamp -out $@ \
-	    -in $(PART)/6_final.stamp flow/dpe_part/views.tcl constraints/dpe_part.func.sdc $(SIGNOFF_SDC) $(PART_OPEN) \
+	    -in $(PART)/6_final.stamp flow/dpe_part/views.tcl constraints/dpe_part.func.sdc constraints/dpe_part.budgets.tcl $(SIGNOFF_SDC) $(PART_OPEN) \
 	    -- $(PART_ENV) VIEW_CORNER=$* $(OPENROAD) flow/dpe_part/views.tcl
 
 # Whole sign-off run, which empties its folder first

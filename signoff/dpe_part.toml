@@ -1,4 +1,4 @@
-include = "signoff/dpe_part.limits.toml"
+include = ["signoff/dpe_part.limits.toml", "signoff/dpe_part.ports.toml"]
 design = "designs/dpe_part.json"
 
 # -D stage=3_place judges an earlier database of the flow.
@@ -12,24 +12,20 @@ gds = "build/dpe_part/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/dpe_part.func.sdc"]
+sdc = ["constraints/dpe_part.func.sdc", "constraints/dpe_part.budgets.tcl"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dpe_part.shift.sdc"]
 
-# The top registers both ends of every partition port in its spine stations
-# and keeps 60% of the period for its side.
+# The top registers both ends of every core port in its spine stations, and
+# the ring hops from node to node through the top. In functional mode each
+# port's budget comes from its eight contexts at the top, in
+# signoff/dpe_part.ports.toml (written by tools/port_budgets.tcl).
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-[[timing.port]]
-name = ["rst_n", "cfg_rst_n", "din_*", "brd_*", "bank_done", "scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.565]
-output_ns = [0.0, 0.565]
 
 [[timing.port]]
 name = ["rst_n", "cfg_rst_n", "din_*", "brd_*", "bank_done"]
@@ -40,6 +36,7 @@ output_ns = [0.0, 6.0]
 # The ring hops from node to node through the top without a station.
 [[timing.port]]
 name = ["ring_*"]
+modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

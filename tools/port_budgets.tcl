@@ -3,6 +3,7 @@
 set out_dir [expr {[info exists ::env(BUDGET_OUT)] ? $::env(BUDGET_OUT) : "build/budgets"}]
 file mkdir $out_dir
 set budget_file [expr {[info exists ::env(BUDGET_FILE)] ? $::env(BUDGET_FILE) : "constraints/dpe_part.budgets.tcl"}]
+set ports_file [expr {[info exists ::env(BUDGET_PORTS)] ? $::env(BUDGET_PORTS) : "signoff/dpe_part.ports.toml"}]
 
 # Partition's clock insertion
 # A session of its own on the partition's newest database gives the mean
@@ -633,8 +634,9 @@ if {[llength $constant_pins]} {
 close $out
 
 # The same budgets as sign-off's port entries for the partition's configuration
-set out [open $out_dir/dpe_part.ports.toml w]
-puts $out "# Functional-mode port budgets of dpe_part from tools/port_budgets.tcl, as in $budget_file"
+set out [open $ports_file w]
+puts $out "# Functional-mode port budgets of dpe_part, written by tools/port_budgets.tcl as in $budget_file"
+puts $out "# from $build_dir/$stage.odb (sha256 $database_hash...). Run the script again rather than edit this file."
 foreach line $lines {
     lassign $line port clock bits max_pick min_pick
     set names [expr {$bits eq {-1} || [llength $bits] == [dict get $widths $port] ? [list $port] : [port_names $port $bits]}]
@@ -655,4 +657,4 @@ if {[llength $constant_pins]} {
     puts $out {input_ns = [0.000, 0.565]}
 }
 close $out
-puts "port_budgets: wrote $budget_file, $out_dir/port_budgets.rpt and $out_dir/dpe_part.ports.toml"
+puts "port_budgets: wrote $budget_file, $ports_file and $out_dir/port_budgets.rpt"

@@ -52,19 +52,28 @@ proc save_stage {name} {
 
 # OpenSTA only warns when a get_ports, get_pins or get_cells finds nothing, and
 # the constraint is then lost. Such warnings stop the flow here instead.
+# A level whose port budgets come from its context at the top
+# (constraints/DESIGN.budgets.tcl, written by tools/port_budgets.tcl) reads
+# them after its functional constraints, as sign-off does.
 proc read_constraints {mode {file ""}} {
     global design
     if {$file eq ""} {
         set file constraints/$design.$mode.sdc
     }
-    utl::teeStringBegin
-    set failed [catch {read_sdc $file} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        error $message
+    set files [list $file]
+    if {$mode eq "func" && [file exists constraints/$design.budgets.tcl]} {
+        lappend files constraints/$design.budgets.tcl
     }
-    set unmatched [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*(?:not found|no valid objects).*$} $log]
-    if {[llength $unmatched]} {
-        error "read_constraints: $file names objects that do not exist\n[join $unmatched \n]"
+    foreach file $files {
+        utl::teeStringBegin
+        set failed [catch {read_sdc $file} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            error $message
+        }
+        set unmatched [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*(?:not found|no valid objects).*$} $log]
+        if {[llength $unmatched]} {
+            error "read_constraints: $file names objects that do not exist\n[join $unmatched \n]"
+        }
     }
 }

@@ -4,9 +4,9 @@
 #       sta -no_init -no_splash -threads 2 -exit tools/checks/budget_slack.tcl
 #
 # BUDGET_FILE is a budget file that tools/port_budgets.tcl wrote. The
-# partition's functional constraints are read with their core-port section
-# (from "# Core ports" to "# Ring node crossings") replaced by that file,
-# and the worst setup and hold slack of each port's paths are written to
+# partition's functional constraints are read, then that file in place of
+# constraints/dpe_part.budgets.tcl; the worst setup and hold slack of each
+# port's paths are written to
 # CHECK_OUT/budget_slack.CORNER.txt, one line each: check, port, slack in ps.
 # It fails when a port has no path, and exits 1 when any slack is negative.
 
@@ -15,22 +15,6 @@ set budget_file $::env(BUDGET_FILE)
 set corner $::env(CHECK_CORNER)
 set out_dir $::env(CHECK_OUT)
 file mkdir $out_dir
-
-set handle [open constraints/dpe_part.func.sdc]
-set text [read $handle]
-close $handle
-set start [string first "# Core ports" $text]
-set end [string first "# Ring node crossings" $text]
-if {$start < 0 || $end < $start} {
-    puts "budget slack: FAIL, the core-port section of constraints/dpe_part.func.sdc was not found"
-    exit 1
-}
-set sdc $out_dir/dpe_part.budgeted.sdc
-set copy [open $sdc w]
-puts $copy [string range $text 0 [expr {$start - 1}]]
-puts $copy "# Core and ring ports at the derived budgets\nsource $budget_file\n"
-puts $copy [string range $text $end end]
-close $copy
 
 suppress_msg 1212
 foreach vt {LVT RVT SLVT} {
@@ -45,7 +29,8 @@ read_verilog build/dpe_part/6_final.v
 link_design dpe_part
 read_spef build/dpe_part/6_final.spef
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc constraints/dpe_part.func.sdc
+read_sdc $budget_file
 
 set out [open $out_dir/budget_slack.$corner.txt w]
 set failing 0
