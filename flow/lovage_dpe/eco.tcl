@@ -246,6 +246,7 @@ if {$pass_touched} {
 }
 global_connect
 global_route -end_incremental
+set unguided [guide_unrouted_nets $block]
 
 # A routed database that needs nothing is saved as it is
 if {!$changed_cells && ![llength $route_markers]} {
@@ -285,5 +286,9 @@ if {!$changed_cells && ![llength $route_markers]} {
         save_stage 5_eco_failed
         error "eco: $markers DRC markers left after detailed routing, listed in $report_dir/5_eco_drc.rpt"
     }
+}
+if {![design_is_routed]} {
+    save_stage 5_eco_failed
+    error "eco: some nets are not routed"
 }
 save_stage 5_eco

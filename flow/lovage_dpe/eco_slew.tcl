@@ -218,45 +218,9 @@ puts "eco_slew: $changed_cells cells new or moved; wires of $rerouted nets remov
 global_connect
 global_route -end_incremental
 
-# Nets that the ECO stage left with neither wires nor guides. On top-route-5
-# its three clock balance buffers went in ahead of its incremental global
-# route; each one's output net (clk_pt_*_balance_0_net) joins two pins 0.5 um
-# apart, the incremental global route gave it no guides, not even when a
-# pin was taken off and put back in a trial session, and the detailed route
-# passed it by, so that the final stage stopped on it. Each such net gets
-# guides here: the routing tiles around its pins, one tile wider on every
-# side, on M1 to M4.
-set tile [routing_tile $block]
-set guide_layers [lmap name {M1 M2 M3 M4} {[ord::get_db_tech] findLayer $name}]
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [llength [$net getBTerms]]} {
-        if {[llength $iterms] + [llength [$net getBTerms]] >= 2} {
-            error "eco_slew: net [$net getName] has no wire and no guides, and a port"
-        }
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] - x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x_low [expr {([tcl::mathfunc::min {*}$xs] / $tile - 1) * $tile}]
-    set y_low [expr {([tcl::mathfunc::min {*}$ys] / $tile - 1) * $tile}]
-    set x_high [expr {([tcl::mathfunc::max {*}$xs] / $tile + 2) * $tile}]
-    set y_high [expr {([tcl::mathfunc::max {*}$ys] / $tile + 2) * $tile}]
-    foreach layer $guide_layers {
-        set box [odb::Rect]
-        $box init $x_low $y_low $x_high $y_high
-        odb::dbGuide_create $net $layer $layer $box 0
-    }
-    lappend unguided $net
-}
-puts "eco_slew: [llength $unguided] nets without wires or guides got guides: [lmap net $unguided {$net getName}]"
+# Nets that the ECO stage left with neither wires nor guides get guides
+# (guide_unrouted_nets in markers.tcl)
+set unguided [guide_unrouted_nets $block]
 
 if {$changed_cells || [llength $unguided]} {
     # As in the ECO stage, the block is routed again whole from its guides

@@ -203,7 +203,7 @@ proc misoriented_cells {block} {
 # long runs, whose straight guides only the route stage builds). On
 # top-route-5's route the ECO's incremental detailed route twice stopped
 # with DRT-1231 (a pin without an access point) on cells that the ECO had
-# neither moved nor come near (the nearest new cell 8 to 12 um away):
+# neither moved nor come near (the nearest new cell 9.7 and 15.2 um away):
 # engine_rd_data[86]'s scan input in the first pass, and
 # u_distributor.entry[0][8]'s data input in the third. Its passes over the
 # whole block took as long as a full detailed route's (30 and 32 minutes
@@ -231,4 +231,48 @@ proc remove_routed_wires {block keep} {
     }
     puts "reroute: wires of $removed nets removed for a whole detailed route, $kept pass-through runs kept"
     return $removed
+}
+
+# Guides for every net with neither wires nor guides, which the detailed
+# router would otherwise pass by. On top-route-5 the ECO stage's three clock
+# balance buffers went in ahead of its incremental global route; each one's
+# output net (clk_pt_*_balance_0_net) joins two pins 0.5 um apart, the
+# incremental global route gave it no guides, not even when a pin was taken
+# off and put back in a trial session, and the final stage stopped on it.
+# Each such net gets the routing tiles around its pins, one tile wider on
+# every side, on M1 to M4. Run after the incremental global route; returns
+# the nets.
+proc guide_unrouted_nets {block} {
+    set tile [routing_tile $block]
+    set guide_layers [lmap name {M1 M2 M3 M4} {[ord::get_db_tech] findLayer $name}]
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 2 || [llength [$net getBTerms]]} {
+            if {[llength $iterms] + [llength [$net getBTerms]] >= 2} {
+                error "guide_unrouted_nets: net [$net getName] has no wire and no guides, and a port"
+            }
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x_low [expr {([tcl::mathfunc::min {*}$xs] / $tile - 1) * $tile}]
+        set y_low [expr {([tcl::mathfunc::min {*}$ys] / $tile - 1) * $tile}]
+        set x_high [expr {([tcl::mathfunc::max {*}$xs] / $tile + 2) * $tile}]
+        set y_high [expr {([tcl::mathfunc::max {*}$ys] / $tile + 2) * $tile}]
+        foreach layer $guide_layers {
+            set box [odb::Rect]
+            $box init $x_low $y_low $x_high $y_high
+            odb::dbGuide_create $net $layer $layer $box 0
+        }
+        lappend unguided $net
+    }
+    puts "guides: [llength $unguided] nets without wires or guides got guides: [lmap net $unguided {$net getName}]"
+    return $unguided
 }
