@@ -86,7 +86,7 @@ $(PART)/5_route.spef: $(PART)/5_route.odb FORCE
 
 $(PART)/5_eco.odb: $(PART)/5_route.spef FORCE
 	@$(STAGE) $(PART)/5_eco.stamp -out $@ \
-	    -in $(PART)/5_extract.stamp flow/dpe_part/eco.tcl $(PART_TIMING) $(PART_OPEN) \
+	    -in $(PART)/5_extract.stamp flow/dpe_part/eco.tcl flow/lib/reroute.tcl $(PART_TIMING) $(PART_OPEN) \
 	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/eco.tcl
 
 # A second round on the first round's parasitics, for slew alone
@@ -97,7 +97,7 @@ $(PART)/5_eco.spef: $(PART)/5_eco.odb FORCE
 
 $(PART)/5_eco_slew.odb: $(PART)/5_eco.spef FORCE
 	@$(STAGE) $(PART)/5_eco_slew.stamp -out $@ \
-	    -in $(PART)/5_eco_extract.stamp flow/dpe_part/eco_slew.tcl $(PART_TIMING) $(PART_OPEN) \
+	    -in $(PART)/5_eco_extract.stamp flow/dpe_part/eco_slew.tcl flow/lib/reroute.tcl $(PART_TIMING) $(PART_OPEN) \
 	    -- $(PART_ENV) $(OPENROAD) flow/dpe_part/eco_slew.tcl
 
 $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef $(PART)/dpe_part.lef &: $(PART)/5_eco_slew.odb FORCE

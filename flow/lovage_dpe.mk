@@ -98,7 +98,7 @@ $(TOP)/5_route.spef: $(TOP)/5_route.odb FORCE
 $(TOP)/5_eco.odb: $(TOP)/5_route.spef FORCE
 	@$(STAGE) $(TOP)/5_eco.stamp -out $@ \
 	    -in $(TOP)/5_extract.stamp flow/lovage_dpe/eco.tcl flow/lovage_dpe/stations.tcl \
-	        flow/lovage_dpe/markers.tcl flow/lovage_dpe/balance.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	        flow/lovage_dpe/markers.tcl flow/lib/reroute.tcl flow/lovage_dpe/balance.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco.tcl
 
 # Parasitics of the ECO's database, and a slew round on them
@@ -110,7 +110,7 @@ $(TOP)/5_eco.spef: $(TOP)/5_eco.odb FORCE
 $(TOP)/5_eco_slew.odb: $(TOP)/5_eco.spef FORCE
 	@$(STAGE) $(TOP)/5_eco_slew.stamp -out $@ \
 	    -in $(TOP)/5_eco_extract.stamp flow/lovage_dpe/eco_slew.tcl flow/lovage_dpe/stations.tcl \
-	        flow/lovage_dpe/markers.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	        flow/lovage_dpe/markers.tcl flow/lib/reroute.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco_slew.tcl
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco_slew.odb FORCE

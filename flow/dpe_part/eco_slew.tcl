@@ -1,5 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+source flow/lib/reroute.tcl
 
 load_stage 5_eco
 read_spef $build_dir/5_eco.spef
@@ -110,11 +111,16 @@ dict for {name net} $touched {
 puts "eco_slew: $changed_cells cells new, resized or moved; wires of $rerouted nets removed"
 global_connect
 global_route -end_incremental
+remove_routed_wires $block {}
 
 detailed_route -output_drc $report_dir/5_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers} {
     save_stage 5_eco_slew_failed
     error "eco_slew: $markers DRC markers left after detailed routing, listed in $report_dir/5_eco_slew_drc.rpt"
+}
+if {![design_is_routed]} {
+    save_stage 5_eco_slew_failed
+    error "eco_slew: some nets are not routed"
 }
 save_stage 5_eco_slew

@@ -13,6 +13,7 @@ source flow/lib/checks.tcl
 source flow/lovage_dpe/latency.tcl
 source flow/lovage_dpe/stations.tcl
 source flow/lovage_dpe/markers.tcl
+source flow/lib/reroute.tcl
 
 load_stage 5_eco
 read_spef $build_dir/5_eco.spef
