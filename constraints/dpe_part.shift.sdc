@@ -28,29 +28,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
-# Core ports
-# The top registers every partition input in a spine station and takes every
-# output into one, and the partition registers both ends too. The top keeps 60%
-# of the period for its flop, its spine wire and its skew to us, as in
-# functional mode.
-set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n cfg_rst_n din_valid din_skip din_data[*] brd_req_valid brd_req_addr[*] brd_req_sel[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {din_credit brd_data[*] bank_done scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max 6000 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max 6000 $core_outputs
-set_output_delay {*}$core_clock -min 0 $core_outputs
-
-# Ring ports
-# A hop runs from node to node through the top with no station between, and
-# takes the ring's I/O delay of 4 ns.
-set ring_clock [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[8]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[8]}]
-set_input_delay {*}$ring_clock -max 4000 $ring_inputs
-set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 4000 $ring_outputs
-set_output_delay {*}$ring_clock -min 0 $ring_outputs
+# Core and ring ports
+# The port budgets in constraints/dpe_part.budgets.tcl, read after this file,
+# hold in this mode too.
 
 # Ring node crossings
 # Both clocks run at 100 MHz here, and one period bounds every crossing.

@@ -16,35 +16,16 @@ sdc = ["constraints/dpe_part.func.sdc", "constraints/dpe_part.budgets.tcl"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dpe_part.shift.sdc"]
+sdc = ["constraints/dpe_part.shift.sdc", "constraints/dpe_part.budgets.tcl"]
 
 # The top registers both ends of every core port in its spine stations, and
-# the ring hops from node to node through the top. In functional mode each
-# port's budget comes from its eight contexts at the top, in
-# signoff/dpe_part.ports.toml (written by tools/port_budgets.tcl).
+# the ring hops from node to node through the top. Each port's budget comes
+# from its eight contexts at the top, in signoff/dpe_part.ports.toml (written
+# by tools/port_budgets.tcl), and holds in both modes.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-[[timing.port]]
-name = ["rst_n", "cfg_rst_n", "din_*", "brd_*", "bank_done"]
-modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-
-# The ring hops from node to node through the top without a station.
-[[timing.port]]
-name = ["ring_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -570,13 +570,15 @@ close $table
 
 # Budget file
 set out [open $budget_file w]
-puts $out "# dpe_part port budgets in functional mode (ps), written by tools/port_budgets.tcl"
+puts $out "# dpe_part port budgets (ps), written by tools/port_budgets.tcl"
 puts $out "# from $build_dir/$stage.odb (sha256 $database_hash...), parasitics $parasitics,"
 puts $out "# and the partition views in $build_dir/part. Run the script again rather than edit this file."
 puts $out "#"
 puts $out "# Each budget is the worst of the partition's eight contexts, counted from the"
 puts $out [format "# mean clock arrival at its registers, %.0f ps behind the clock pin at SS and" [dict get $insertion clk ss]]
 puts $out [format "# %.0f ps at FF in %s." [dict get $insertion clk ff] $partition_source]
+puts $out "# Both modes read this file. Scan shift runs the same trees and wires at 100 MHz,"
+puts $out "# so every context gives the same figures there, and the slower clock only adds room."
 lassign [dict get $views clk] balanced next slow_move fast_move
 if {abs($slow_move) >= 5.0} {
     puts $out [format "# The top in that database was balanced against a partition insertion delay of %.0f ps." $balanced]
@@ -635,7 +637,7 @@ close $out
 
 # The same budgets as sign-off's port entries for the partition's configuration
 set out [open $ports_file w]
-puts $out "# Functional-mode port budgets of dpe_part, written by tools/port_budgets.tcl as in $budget_file"
+puts $out "# Port budgets of dpe_part, written by tools/port_budgets.tcl as in $budget_file"
 puts $out "# from $build_dir/$stage.odb (sha256 $database_hash...). Run the script again rather than edit this file."
 foreach line $lines {
     lassign $line port clock bits max_pick min_pick
@@ -645,7 +647,7 @@ foreach line $lines {
     puts $out "\[\[timing.port\]\]"
     set quoted [lmap name $names {format {"%s"} $name}]
     puts $out "name = \[[join $quoted {, }]\]"
-    puts $out {modes = ["func"]}
+    puts $out {modes = ["func", "shift"]}
     puts $out [format "%s = \[%.3f, %.3f\]" $key [expr {floor([lindex $min_pick 2]) / 1000.0}] [expr {ceil([lindex $max_pick 2]) / 1000.0}]]
 }
 if {[llength $constant_pins]} {
@@ -653,7 +655,7 @@ if {[llength $constant_pins]} {
     puts $out ""
     puts $out "\[\[timing.port\]\]"
     puts $out "name = \[[join $quoted {, }]\]"
-    puts $out {modes = ["func"]}
+    puts $out {modes = ["func", "shift"]}
     puts $out {input_ns = [0.000, 0.565]}
 }
 close $out
