@@ -80,6 +80,7 @@ proc repair_hold_rounds {block margin calls} {
 }
 
 # Repair on the extracted parasitics
+spine_routing_adjustments $block
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5

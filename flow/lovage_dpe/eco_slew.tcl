@@ -47,6 +47,7 @@ set slow_pins [lsort -unique $slow_pins]
 
 # The pass-through keeps its runs
 hold_pass_through $block 1
+spine_routing_adjustments $block
 global_route -start_incremental
 set buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 set index 0

@@ -12,21 +12,7 @@ set pass_nets [pass_through_nets $block]
 set pass_ends [concat [get_ports pt_out*] [get_cells {pt_first* pt_second* pt_out*}]]
 
 # Global route
-# M2 carries most pin access under the spine's cell rows. Over the partitions
-# only M6 and M7 are free, and the router already keeps just four of the nine
-# M6 tracks of a tile there (the partition's M5 obstruction makes M6 a via
-# transition layer), so M6 gets no further cut over the rows and keeps 0.15
-# in the spine.
-set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMax]]
-set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
-set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.15
-set_global_routing_region_adjustment [list 0 $spine_bottom $die_right $spine_top] -layer M6 -adjustment 0.15
+spine_routing_adjustments $block
 global_route -congestion_iterations 50 -critical_nets_percentage 10 \
     -congestion_report_file $report_dir/5_route_congestion.rpt -verbose
 

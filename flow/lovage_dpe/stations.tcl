@@ -179,3 +179,29 @@ proc repair_hold_guarded {block margin} {
     }
     return [llength $held]
 }
+
+# Global routing capacity
+# M2 carries most pin access under the spine's cell rows. Over the partitions
+# only M6 and M7 are free, and the router already keeps just four of the nine
+# M6 tracks of a tile there (the partition's M5 obstruction makes M6 a via
+# transition layer), so M6 gets no further cut over the rows and keeps 0.15
+# in the spine.
+# The bus plan puts the spine's buses on M4 and M6. With M2 open, the router
+# ran the worst of them 100 to 126 um on M2 (top-route-5: 8 of 9 buses off
+# the plan), so M2 is closed to the global router over the spine and 3 um
+# either side. The detailed router still reaches the cells' pins through it.
+# The ECO stages route with the same capacities as the route stage.
+proc spine_routing_adjustments {block} {
+    set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMax]]
+    set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
+    set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5 0.25
+    set_global_routing_layer_adjustment M6 0.0
+    set_global_routing_layer_adjustment M7 0.15
+    set_global_routing_region_adjustment [list 0 $spine_bottom $die_right $spine_top] -layer M6 -adjustment 0.15
+    set_global_routing_region_adjustment [list 0 [expr {$spine_bottom - 3}] $die_right [expr {$spine_top + 3}]] \
+        -layer M2 -adjustment 1.0
+}
