@@ -131,11 +131,11 @@ that rests on the typical-only SRAM view is an estimate.
      - ``part_signoff_3.rst``
    * - top-route-5
      - ``lovage_dpe``
-     - ECO, stopped twice (72 and 62 markers left after a DRT-1231 retry)
-     - +13.1 at global route (flow's timer)
+     - GDS and a whole sign-off run: every check passed but the IR row's own pending item (the row then removed)
+     - +11.8 in sign-off; +6.8 flat across both levels
      - 0
-     - -9.3 at global route; +3.9 after the ECO's hold repair (flow's timer)
+     - +4.5 in sign-off and flat
      - none left by global route
-     - 0 after routing; 72 and 62 after the two ECO runs
-     - 5,097 (routed, taps included)
+     - 0 after routing, the ECO (third run) and the slew round; 0 judged in sign-off (436 of 2,178 windows)
+     - 4,783 in sign-off; 5,159 with taps (flow)
      - ``top_route_5.rst``

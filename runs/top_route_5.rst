@@ -4,11 +4,13 @@ top-route-5: the top rebuilt with centre stacks, a denser bump pattern and regis
 ``lovage_dpe`` was rebuilt from synthesis with ``make lovage_dpe`` on the views
 of the signed-off partition (part-signoff-3, unchanged), at commit
 ``ae5ab42`` (flow) with ``ce0d210`` for the second ECO run. The RTL is
-unchanged since its freeze at ``bb2943e``. This record covers the run up to
-the ECO stage, which stopped twice with markers left (below); the slew
-round, the final stage and the whole sign-off run have not run on it. The
-route (``5_route.odb``) stands, and the next run of the ECO stage starts
-from it.
+unchanged since its freeze at ``bb2943e``. The first two ECO runs stopped
+with markers left (below). The third ECO run, the slew round and the final
+stage ran from the same route at commits ``639cddc``, ``2e1146a`` and
+``bf9d10c`` (the ECO stage's whole detailed route, the slew round on the
+partitions' pins, and guides for three clock nets that the ECO stage had
+left unrouted), and the whole sign-off run read the final database at
+``bf9d10c``.
 
 What changed against top-route-4, and why
 -----------------------------------------
@@ -117,6 +119,31 @@ ECO, second run              ~8,500 s   that instance's nets routed again ahead 
                                         to 62, which its stubborn-tile passes left (clock
                                         nets against the rails and signal nets, M1 to
                                         M4), and the stage stopped again
+ECO, third run               5,055 s    the same repairs (5 clock delay buffers, 446 hold
+                                        buffers, 451 cells new, resized or moved); then
+                                        the wires of 27,528 nets removed and the block
+                                        routed again whole from its guides, the
+                                        pass-through's 3,351 runs kept: 6,143 markers
+                                        after the first pass, 509, 224, 5, then 0 in the
+                                        fifth; setup +24.8 ps at SS, hold +2.9 ps at FF
+                                        on its extracted parasitics. Three clock nets of
+                                        the balance buffers (``clk_pt_*_balance_0_net``,
+                                        0.5 um each) had no guides and stayed unrouted,
+                                        which neither the router nor the stage reported
+slew round, first run        5,208 s    301 pins over 290 ps at SS (299 on partition
+                                        pins, up to ``din_data``), 291 input pins
+                                        buffered midway, one pass-through hold buffer;
+                                        whole detailed route clean; the final stage then
+                                        stopped on the three unrouted clock nets
+slew round, second run       5,330 s    the same, and the three nets given guides on
+                                        M1 to M4 around their pins: 6,494 markers after
+                                        the first pass, 570 after the second, 0 in the
+                                        fifth; every net routed
+final                        228 s      power via rows cut, fill; setup +11.8 ps at SS,
+                                        hold +4.8 ps at FF on the flow's timer with its
+                                        own extraction (``6_final_timing.rpt``); standard
+                                        cells 5,159 um2 (taps included), 84.3% LVT,
+                                        15.4% RVT, 0.3% SLVT
 ============================ ========== ==================================================
 
 Both stops were on pins of cells that the ECO had not moved (a scan input and
@@ -134,12 +161,60 @@ the ECO's global route and route the whole block again from its guides, in
 both the ECO and the slew round (``remove_routed_wires`` in
 ``flow/lovage_dpe/markers.tcl``).
 
-The route's layout picture is ``top_route_5_route.png``.
+The route's layout picture is ``top_route_5_route.png``, the final's
+``top_route_5_final.png``.
+
+Sign-off and own checks on the final database
+---------------------------------------------
+
+- Whole sign-off run at ``bf9d10c`` (``signoff run signoff/lovage_dpe.toml
+  --out build/signoff/lovage_dpe.full -j 8 --record``, 51 minutes, excerpt in
+  ``top_route_5_signoff.txt``): every check passed (DRC on 436 of 2,178
+  windows with no judged marker, LVS, routing, equiv, rtl, gatesim, slack at
+  every corner in both modes, clocks, electrical, power, grid, mutants)
+  except ir's own ``pending/*`` item, which asked for the ir row to be
+  removed, since the drop passed: 1.7254% on VDD (12.1 mV at ``u_part5``)
+  and 1.6551% on VSS (11.6 mV at ``u_part4``) against 2%, at 345.7 mW.
+  Setup +11.8 ps at SS (``phidp_offset[0]`` to
+  ``u_engine.u_moments.phidp_trip1[15]``), hold +4.5 ps at FF
+  (``pt_second[354]`` to ``pt_out[354]``), port skew 19.1 ps at SS against
+  47 ps, clock slew 41.2 ps at TT against 60. The row was removed and a
+  second whole run started at ``01301eb``.
+- ``make check-own`` on the same build: the rotator's quadrant proof, X
+  propagation, scan shift (nine chains, 57,069 scan flops) and the netlist
+  latency run (pass-through 598 cycles with no wrong bit; every partition's
+  bank read in the engine 8 cycles after its request) pass. Flat timing
+  meets setup and hold in every run (func at SS: setup +6.8 ps, hold
+  +6.2 ps; func at FF: setup +210.6 ps, hold +4.5 ps; shift at SS: +202.3
+  and +11.2 ps; shift at FF: +506.1 and +4.5 ps), so top-route-4's -1.1 ps
+  on ``column_rd_data[273]`` at SS is gone; it fails on its new transition
+  count: 9 pins inside the partitions over Liberty's 320 ps at SS (up to
+  425.9 ps at ``u_part0/hold20064/A``, behind ``din_data[68]``; the others
+  behind ``din_data[16]`` and ``[41]`` of u_part0 and u_part4, and
+  ``ring_in_data[0]`` and ``[4]`` of u_part7) and 4 at FF, against 210 at
+  SS on top-route-4, before the slew round buffered the partitions' input
+  pins. The targets script passes the SLVT share (0.3% top, 2.9% block),
+  utilization, channels and outline, and fails the clock targets at the
+  project's scope: insertion at SS from 460.6 to 736.4 ps over every
+  register of both levels (spread 275.8 ps) and skew 175.1 ps at SS
+  (setup) and -177.4 ps at FF (hold), each against 47 ps; its drop item
+  could not read the sign-off report, which the second run had emptied.
+- The bus plan check on the routed database (``make lovage_dpe-check``,
+  ``flow/check_bus_plan.tcl`` at ``5_route``), its first run on a routed
+  top: 8 of 9 buses fail, with long nets under 80% of their length on the
+  planned layers (bank read return 155 of 953, sample broadcast 64 of 388,
+  pass-through 42 and 57 of about 1,090 each, result stream 46 of 70, ring
+  30 of 46, bank read request 22 of 67, sample credit 1 of 8); the worst
+  run 100 to 126 um on M2 with nothing on M4 or M6. The route stage gives
+  the router the plan's layers only for the pass-through's long runs.
+- Port budgets re-derived from this run's routed database
+  (``top_route_5_budgets.txt``): the routed partition meets every setup
+  budget, and misses hold on 132 ports by up to 32.6 ps at FF.
 
 Open
 ----
 
-Until the ECO, the slew round and the final stage have run and the whole
-sign-off run has read the final database, the top's figures of record stay
-those of top-route-4 (``top_route_4.rst``), and ``signoff/pending`` keeps its
-rows for ir, flat timing and the targets.
+The figures of record are now this run's. Open: the flat timing
+transition count, the clock insertion and skew targets at the project's
+scope, the bus plan's layers on the routed top, and the port budgets, each
+a row in ``signoff/pending``.
