@@ -131,7 +131,7 @@ that rests on the typical-only SRAM view is an estimate.
      - ``part_signoff_3.rst``
    * - top-route-5
      - ``lovage_dpe``
-     - GDS and a whole sign-off run: every check passed but the IR row's own pending item (the row then removed)
+     - GDS and whole sign-off runs: SIGNOFF PASS on the second, once the IR row was removed
      - +11.8 in sign-off; +6.8 flat across both levels
      - 0
      - +4.5 in sign-off and flat

@@ -178,8 +178,13 @@ Sign-off and own checks on the final database
   Setup +11.8 ps at SS (``phidp_offset[0]`` to
   ``u_engine.u_moments.phidp_trip1[15]``), hold +4.5 ps at FF
   (``pt_second[354]`` to ``pt_out[354]``), port skew 19.1 ps at SS against
-  47 ps, clock slew 41.2 ps at TT against 60. The row was removed and a
-  second whole run started at ``01301eb``.
+  47 ps, clock slew 41.2 ps at TT against 60. The row was removed.
+- Second whole sign-off run, at ``01301eb`` (the same command, 49
+  minutes): ``SIGNOFF PASS lovage_dpe: 29 passed; not applicable: frozen,
+  antenna, rebuilt, faults, record``, with the same figures (drop 1.7254% and
+  1.6551%, setup +11.8 ps, hold +4.5 ps, 345.7 mW, 23,011 synthesized cells,
+  4,782.6 um2 of cells); its DRC read 436 of 2,178 windows with no judged
+  marker.
 - ``make check-own`` on the same build: the rotator's quadrant proof, X
   propagation, scan shift (nine chains, 57,069 scan flops) and the netlist
   latency run (pass-through 598 cycles with no wrong bit; every partition's
@@ -197,8 +202,10 @@ Sign-off and own checks on the final database
   utilization, channels and outline, and fails the clock targets at the
   project's scope: insertion at SS from 460.6 to 736.4 ps over every
   register of both levels (spread 275.8 ps) and skew 175.1 ps at SS
-  (setup) and -177.4 ps at FF (hold), each against 47 ps; its drop item
-  could not read the sign-off report, which the second run had emptied.
+  (setup) and -177.4 ps at FF (hold), each against 47 ps. Its drop item,
+  run again once the second sign-off run had ended, passes: 0.43% in the
+  partition and 1.73% at the top, 2.16% on VDD, and 0.41% and 1.66%, 2.07%
+  on VSS, against 3%.
 - The bus plan check on the routed database (``make lovage_dpe-check``,
   ``flow/check_bus_plan.tcl`` at ``5_route``), its first run on a routed
   top: 8 of 9 buses fail, with long nets under 80% of their length on the
@@ -214,7 +221,8 @@ Sign-off and own checks on the final database
 Open
 ----
 
-The figures of record are now this run's. Open: the flat timing
+The figures of record are now this run's, and the top is signed off by the
+command. Open in the project's own checks: the flat timing
 transition count, the clock insertion and skew targets at the project's
 scope, the bus plan's layers on the routed top, and the port budgets, each
 a row in ``signoff/pending``.
