@@ -82,7 +82,11 @@ Checks on the way (each run by hand, on this run's databases)
   final stage cuts to 624 nm, and the stock V5.M6.AUX.2 and V7.M8.AUX.2.
 - CI: ``.ci/run`` from a clean clone at ``4bd6750`` with an empty HOME:
   ``ci: 5 passed, 0 failed`` in 18 min 38 s, and again at ``41fe274`` (the
-  ECO stage's access-retry entry and the records since) in 19 min 45 s.
+  ECO stage's access-retry entry and the records since) in 19 min 45 s, at
+  ``be2baa5`` (the whole-route ECO, the slew round on partition pins, flat
+  timing's transition count; run beside the top's detailed route) in
+  21 min 20 s, and at ``a189102`` (this record's sign-off results) in
+  19 min 13 s.
 
 Stages
 ------
