@@ -32,9 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 set slew_limit_ps 290
-# A partition's input pins are held much lower. Their views carry no
-# transition limit, so sign-off does not judge them, and the whole-block route
-# below can lengthen a net that this stage leaves alone: on top-route-5 the
+# A partition's input pins are held much lower, because the whole-block
+# route below can lengthen a net that this stage leaves alone: on top-route-5 the
 # net into u_part4/brd_req_valid went from 20.8 to 30.1 fF between the ECO's
 # SPEF and the final one, and its slew from 200 to 330 ps, and flat timing
 # found 9 pins inside the partitions over Liberty's 320 ps at SS. Slew on a
