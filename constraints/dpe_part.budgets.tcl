@@ -1,12 +1,10 @@
-# dpe_part port budgets (ps), written by tools/port_budgets.tcl
+# dpe_part port budgets in functional mode (ps), written by tools/port_budgets.tcl
 # from build/lovage_dpe/5_route.odb (sha256 5c90c1e6a0caf95a...), parasitics extracted (build/lovage_dpe/5_route.spef),
 # and the partition views in build/lovage_dpe/part. Run the script again rather than edit this file.
 #
 # Each budget is the worst of the partition's eight contexts, counted from the
 # mean clock arrival at its registers, 231 ps behind the clock pin at SS and
 # 147 ps at FF in build/dpe_part/6_final.odb with its SPEF.
-# Both modes read this file. Scan shift runs the same trees and wires at 100 MHz,
-# so every context gives the same figures there, and the slower clock only adds room.
 #
 # Both margins cover the top's later stages. Global routing of the top moved
 # the worst figure of most port groups by up to 25 ps for setup and 31 ps for

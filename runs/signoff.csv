@@ -1,18 +1,18 @@
 name,figure,value
 dpe_part,bench_gate_cycles,64
-dpe_part,cell_area_um2,6883.38
+dpe_part,cell_area_um2,6890.14
 dpe_part,core_area_um2,21640.8
 dpe_part,die_area_um2,21959.8
 dpe_part,excepted_endpoints,4784
 dpe_part,exceptions,10
-dpe_part,hold_slack_ns,0.008139
+dpe_part,hold_slack_ns,0.009682
 dpe_part,max_delays_ns,10.941
 dpe_part,period_ns,0.941
-dpe_part,power_mw,39.8465
-dpe_part,setup_slack_ns,0.006845
+dpe_part,power_mw,39.9187
+dpe_part,setup_slack_ns,0.007085
 dpe_part,synth_cells,42023
 dpe_part,timed_endpoints,27414
-dpe_part,wire_length_um,361022
+dpe_part,wire_length_um,360339
 lovage_dpe,bench_gate_cycles,64
 lovage_dpe,cell_area_um2,4782.62
 lovage_dpe,core_area_um2,217008

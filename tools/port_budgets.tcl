@@ -570,15 +570,13 @@ close $table
 
 # Budget file
 set out [open $budget_file w]
-puts $out "# dpe_part port budgets (ps), written by tools/port_budgets.tcl"
+puts $out "# dpe_part port budgets in functional mode (ps), written by tools/port_budgets.tcl"
 puts $out "# from $build_dir/$stage.odb (sha256 $database_hash...), parasitics $parasitics,"
 puts $out "# and the partition views in $build_dir/part. Run the script again rather than edit this file."
 puts $out "#"
 puts $out "# Each budget is the worst of the partition's eight contexts, counted from the"
 puts $out [format "# mean clock arrival at its registers, %.0f ps behind the clock pin at SS and" [dict get $insertion clk ss]]
 puts $out [format "# %.0f ps at FF in %s." [dict get $insertion clk ff] $partition_source]
-puts $out "# Both modes read this file. Scan shift runs the same trees and wires at 100 MHz,"
-puts $out "# so every context gives the same figures there, and the slower clock only adds room."
 lassign [dict get $views clk] balanced next slow_move fast_move
 if {abs($slow_move) >= 5.0} {
     puts $out [format "# The top in that database was balanced against a partition insertion delay of %.0f ps." $balanced]
