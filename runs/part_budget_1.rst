@@ -37,11 +37,28 @@ functional hold item passes at the budgets. ``hold/shift/FF`` fails by
 inputs, while the flow repairs hold on the functional constraints, whose
 derived minimum on ``din_skip`` is +23 ps; before, both modes had 0 ps.
 
+Shift budgets and the whole sign-off run
+----------------------------------------
+
+The top's hold context is the same in both modes, so the shift constraints
+now read ``constraints/dpe_part.budgets.tcl`` after their own clocks and case
+analysis, and the sign-off entries in ``signoff/dpe_part.ports.toml`` name
+both modes (the script was run again on the same two databases; its
+figures came out unchanged). The flow repairs on the functional
+constraints alone, so the partition's database did not change.
+
+``signoff run signoff/dpe_part.toml --out build/signoff/dpe_part.full -j 4
+--record`` on this database ended ``SIGNOFF PASS dpe_part: 26 passed``
+(40 minutes; excerpt in ``part_budget_1.txt``): slack passes all 36 items,
+setup +7.1 ps at SS and hold +9.7 ps at FF, and DRC, LVS, IR and the rest
+pass. The run read a budget file whose header had two more comment lines
+than the one committed; the constraints were the same. It ran from a
+checkout outside the project's usual place, so its lock check found no
+locked limits to compare and reads not applicable.
+
 Open
 ----
 
-The top's hold context is the same in both modes, so the shift constraints
-and the shift entries of the sign-off configuration should take the same
-derived minimums; the partition is then repaired again and signed off whole,
-and the top rebuilt on its views. The other checks of the whole run (DRC,
-LVS, logic, IR and the rest) have not run on this build.
+The top must be rebuilt on this partition's views before the two can be
+signed off together, and the sign-off run must be repeated from the
+project's own checkout so that the lock is compared.
