@@ -74,7 +74,27 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 free_first_segments $block
+# The stations' output nets are held through the hold repair, as in the ECO
+# stage: behind them lies only the held pass-through. On the partition with
+# derived port budgets the repair stopped on them nine times in a row
+# (RSZ-3009 on pt_second's outputs, 315 pt_out endpoints within the 10 ps
+# margin, none below +5.0 ps).
+set station_outputs {}
+foreach row {south north} {
+    for {set channel 0} {$channel < 3} {incr channel} {
+        foreach flop [station_registers $block u_pt_$row$channel] {
+            set net [[$flop findITerm QN] getNet]
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend station_outputs $net
+            }
+        }
+    }
+}
 repair_hold_guarded $block 10
+foreach net $station_outputs {
+    $net setDoNotTouch 0
+}
 # The repair's buffers are legalized here, in their rows' orientation. In
 # top-route-3 the route stage legalized nothing after its repair, and left
 # buffers over other cells, inside u_part7 and in R0 in MX rows, which the
