@@ -248,6 +248,7 @@ if {$pass_touched} {
 }
 global_connect
 global_route -end_incremental
+promote_bus_guides $block 3
 set unguided [guide_unrouted_nets $block]
 
 # A routed database that needs nothing is saved as it is
@@ -282,6 +283,7 @@ if {!$changed_cells && ![llength $route_markers]} {
             }
         }
         global_route -end_incremental
+        promote_bus_guides $block 3
     }
     set markers [detailed_route_num_drvs]
     if {$markers} {

@@ -228,6 +228,7 @@ hold_pass_through $block 0
 puts "eco_slew: $changed_cells cells new or moved; wires of $rerouted nets removed"
 global_connect
 global_route -end_incremental
+promote_bus_guides $block 3
 
 # Nets that the ECO stage left with neither wires nor guides get guides
 # (guide_unrouted_nets in markers.tcl)

@@ -185,12 +185,8 @@ proc repair_hold_guarded {block margin} {
 # only M6 and M7 are free, and the router already keeps just four of the nine
 # M6 tracks of a tile there (the partition's M5 obstruction makes M6 a via
 # transition layer), so M6 gets no further cut over the rows and keeps 0.15
-# in the spine.
-# The bus plan puts the spine's buses on M4 and M6. With M2 open, the router
-# ran the worst of them 100 to 126 um on M2 (top-route-5: 8 of 9 buses off
-# the plan), so M2 is closed to the global router over the spine and 3 um
-# either side. The detailed router still reaches the cells' pins through it.
-# The ECO stages route with the same capacities as the route stage.
+# in the spine. The ECO stages route with the same capacities as the route
+# stage.
 proc spine_routing_adjustments {block} {
     set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMax]]
     set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
@@ -202,6 +198,113 @@ proc spine_routing_adjustments {block} {
     set_global_routing_layer_adjustment M6 0.0
     set_global_routing_layer_adjustment M7 0.15
     set_global_routing_region_adjustment [list 0 $spine_bottom $die_right $spine_top] -layer M6 -adjustment 0.15
-    set_global_routing_region_adjustment [list 0 [expr {$spine_bottom - 3}] $die_right [expr {$spine_top + 3}]] \
-        -layer M2 -adjustment 1.0
+}
+
+# Nets of the bus plan's buses other than the pass-through: each station
+# register's output and each top port's net, followed through repeaters
+proc bus_nets {block} {
+    set handle [open doc/bus_plan.csv]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set nets {}
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line ,] bus bits layers station_list pins
+        if {[string match pass-through* $bus]} continue
+        set starts {}
+        foreach entry $station_list {
+            regexp {^(\w+)@} $entry -> station
+            foreach inst [station_registers $block $station] {
+                lappend starts [[$inst findITerm QN] getNet]
+            }
+        }
+        foreach name $pins {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> base high low]} {
+                set bits {}
+                for {set i $low} {$i <= $high} {incr i} {
+                    lappend bits "$base\[$i\]"
+                }
+            } else {
+                set bits [list $name]
+            }
+            foreach bit $bits {
+                set bterm [$block findBTerm $bit]
+                if {$bterm ne "NULL"} {
+                    lappend starts [$bterm getNet]
+                }
+            }
+        }
+        set queue $starts
+        set found [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+            dict set found [$net getName] $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+        lappend nets {*}[dict values $found]
+    }
+    return [lsort -unique $nets]
+}
+
+# Long bus runs off M2
+# The bus plan puts these buses on M4 and M6, but the global router runs
+# many of them along the spine on M2 (top-route-5: 8 of 9 buses off the
+# plan, the worst nets 100 to 126 um on M2). Closing M2 to the router over
+# the whole spine did move them, but it also put every short net in the
+# spine on M3 and M4, and the clock arrived 100 ps later. So only the bus
+# nets' guides change: each M2 run of min_tiles tiles or more goes to M4,
+# and each of its end tiles keeps M2 and gains M3, so that the run still
+# joins its neighbours.
+proc promote_bus_guides {block min_tiles} {
+    set tech [ord::get_db_tech]
+    set m2 [$tech findLayer M2]
+    set m3 [$tech findLayer M3]
+    set m4 [$tech findLayer M4]
+    set tile [routing_tile $block]
+    set promoted 0
+    set nets 0
+    foreach net [bus_nets $block] {
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        set boxes {}
+        set changed 0
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            set x_low [$box xMin]
+            set x_high [$box xMax]
+            if {$layer ne $m2 || $x_high - $x_low < $min_tiles * $tile} {
+                lappend boxes [list $layer [$guide getViaLayer] $x_low [$box yMin] $x_high [$box yMax]]
+                continue
+            }
+            set y_low [$box yMin]
+            set y_high [$box yMax]
+            lappend boxes [list $m4 $m4 $x_low $y_low $x_high $y_high]
+            foreach x [list $x_low [expr {$x_high - $tile}]] {
+                foreach end_layer [list $m2 $m3] {
+                    lappend boxes [list $end_layer $end_layer $x $y_low [expr {$x + $tile}] $y_high]
+                }
+            }
+            incr promoted
+            set changed 1
+        }
+        if {!$changed} continue
+        $net clearGuides
+        foreach entry $boxes {
+            lassign $entry layer via_layer x_low y_low x_high y_high
+            set box [odb::Rect]
+            $box init $x_low $y_low $x_high $y_high
+            odb::dbGuide_create $net $layer $via_layer $box 0
+        }
+        incr nets
+    }
+    puts "promote_bus_guides: $promoted M2 runs of $nets bus nets moved to M4"
+    return $promoted
 }
