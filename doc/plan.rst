@@ -177,17 +177,32 @@ routed top of run top-route-5 with its extracted parasitics. Every core
 port's setup budget there lies within the fixed share (the largest input
 delay, ``din_data``'s, at 534 ps; the outputs at 170 to 541 ps), while the
 ring's data ports take 5.04 to 5.07 ns of the 10 ns ring period against its
-4 ns share. The routed partition of part-signoff-3 meets every setup budget,
-by 122.6 ps at worst at SS (``tools/checks/budget_slack.tcl``). The hold side differs: the top's
-registers behind the partition's outputs and the resets' spine drivers ask
-negative minimums (down to -80 ps on ``brd_data`` and -46 ps on ``rst_n``)
-where the fixed share has 0, and at FF the partition misses them on 132
-ports by up to 32.6 ps, within the 40 ps hold margin. The top balances its
+4 ns share. The hold side asks negative minimums where the top's registers
+sit behind the partition's outputs and where the resets' spine drivers are
+fast (down to -80 ps on ``brd_data`` and -46 ps on ``rst_n``), and positive
+ones on the sample inputs (+23 ps on ``din_skip``). The top balances its
 registers against the partition's clock pins plus 278 ps at SS, against a
-mean arrival of 231 ps at the partition's registers. The signed-off
-partition still carries the fixed share; the budgets go into its
-constraints with its next rebuild, which then repairs hold to those
-minimums, and the top is rebuilt on its views.
+mean arrival of 231 ps at the partition's registers.
+
+Both modes read the budget file, since scan shift runs the same trees and
+wires and only the period is longer. The partition's flow repairs on the
+functional constraints, and its sign-off configuration holds every port to
+the same budgets in both modes (``signoff/dpe_part.ports.toml``, written by
+the same script). The partition rebuilt on them (run part-budget-1) signs
+off with setup +7.1 ps and hold +9.7 ps.
+
+Bus routing
+-----------
+
+``doc/bus_plan.csv`` gives each long bus its layers: M6 for the
+pass-through, M4 and M6 for the spine's buses. The pass-through's long nets
+get straight M6 guides of their own. The global router, left alone, runs
+many spine bus nets along M2 (top-route-5: the worst 100 to 126 um), so after
+each global route of the route and ECO stages every M2 run of a bus net that
+spans three routing tiles or more is moved to M4, with M2 and M3 kept over
+its end tiles to join its neighbours. Closing M2 to the router over the
+whole spine did the same for the buses, but it pushed the spine's short
+nets onto M3 and M4 and delayed the clock by about 100 ps.
 
 Resets and settings
 -------------------

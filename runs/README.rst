@@ -139,3 +139,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 after routing, the ECO (third run) and the slew round; 0 judged in sign-off (436 of 2,178 windows)
      - 4,783 in sign-off; 5,159 with taps (flow)
      - ``top_route_5.rst``
+   * - part-budget-1
+     - ``dpe_part``
+     - rebuilt on the derived port budgets; whole sign-off run: PASS
+     - +7.1
+     - 0
+     - +9.7
+     - none left by global route
+     - 0 (sign-off deck)
+     - 6,890
+     - ``part_budget_1.rst``
