@@ -1,0 +1,68 @@
+top-route-6: the top on the budgeted partition, with the bus plan's layers
+=========================================================================
+
+The top is rebuilt with ``make lovage_dpe-gds lovage_dpe-report`` on the
+views of part-budget-1 (derived port budgets, a 320 ps transition limit on
+every data pin), with top-route-5's synthesis. Two attempts stopped in the
+route stage and decided its present form.
+
+First attempt: M2 closed over the spine
+---------------------------------------
+
+Global routing experiments on top-route-5's clock-tree database (global
+route only, the bus plan's nets measured on the guides) gave:
+
+================================== ========= =========== ============ ===========
+bus (long nets off the plan)       as built  M2 0.8 in   M2 closed in  M4 for bus
+                                             the spine   the spine     nets' M2 runs
+================================== ========= =========== ============ ===========
+sample broadcast                   60 / 381  16 / 381    0 / 381       0 / 381
+bank read request                  17 / 60   2 / 60      0 / 60        0 / 60
+bank read return                   153 / 950 34 / 949    0 / 949       0 / 950
+sample credit                      2 / 8     0 / 8       0 / 8         0 / 8
+result stream                      37 / 60   7 / 58      0 / 56        0 / 60
+ring                               29 / 44   4 / 44      0 / 44        0 / 44
+================================== ========= =========== ============ ===========
+
+The guide figures track the routed check on top-route-5 (bank read return
+153 against 155 routed, sample broadcast 60 against 64). No variant
+overflowed. The pass-through rows are left out, since the route stage
+replaces those guides with straight M6 ones.
+
+The first attempt closed M2 to the global router over the spine and 3 um
+either side. Its route stage stopped in hold repair:
+
+::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'pt_second\[272\]$_DFF_P_/QN'.
+    Error: route.tcl, 77 RSZ-3009
+
+The guard around the repair held nine station output nets in turn, each
+time on a new one, with 315 ``pt_out`` endpoints inside the 10 ps margin
+(none below +5.0 ps). The route stage now holds every station output through
+the hold repair, as the ECO stage already did.
+
+The same global route had moved the clock: against top-route-5 the mean
+late arrival at SS rose from 422.3 to 524.2 ps at the partitions' clock
+pins and from 712.5 to 819.6 ps at the top's registers
+(``5_groute_latency.rpt``), and ``pt_first[119]`` missed setup by 78.4 ps
+where top-route-5's worst first-segment path missed by 21.3 ps. With M2
+closed every short net in the spine, the clock's leaves among them, climbed
+to M3 and M4. The second attempt was stopped in its detailed route for that
+reason.
+
+Present form
+------------
+
+M2 is open again. After every global route of the route and ECO stages,
+each M2 run of a bus net that spans three routing tiles or more moves to
+M4, and its end tiles keep M2 and gain M3 (``promote_bus_guides``). On the
+clock-tree database this moved 1,621 runs of 1,338 nets and left no long
+bus net off the plan in the guides (last column above).
+
+Not yet run
+-----------
+
+This record is written while the build runs; the routed figures, the bus
+plan check on the routed database, the sign-off run and flat timing follow
+here when they exist.
