@@ -249,6 +249,7 @@ if {$pass_touched} {
 global_connect
 global_route -end_incremental
 promote_bus_guides $block 3
+promote_clock_guides $block
 set unguided [guide_unrouted_nets $block]
 
 # A routed database that needs nothing is saved as it is
@@ -284,6 +285,7 @@ if {!$changed_cells && ![llength $route_markers]} {
         }
         global_route -end_incremental
         promote_bus_guides $block 3
+        promote_clock_guides $block
     }
     set markers [detailed_route_num_drvs]
     if {$markers} {

@@ -229,6 +229,7 @@ puts "eco_slew: $changed_cells cells new or moved; wires of $rerouted nets remov
 global_connect
 global_route -end_incremental
 promote_bus_guides $block 3
+promote_clock_guides $block
 
 # Nets that the ECO stage left with neither wires nor guides get guides
 # (guide_unrouted_nets in markers.tcl)

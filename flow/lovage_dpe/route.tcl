@@ -125,8 +125,9 @@ if {$setup_wns < $setup_floor_ps} {
         $setup_wns $setup_floor_ps]
 }
 
-# Bus guides (see promote_bus_guides in stations.tcl)
+# Bus and clock trunk guides (see promote_guides in stations.tcl)
 promote_bus_guides $block 3
+promote_clock_guides $block
 
 # Pass-through guides
 # Over a partition the global router counts four M6 routes a tile where the

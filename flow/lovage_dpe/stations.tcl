@@ -254,25 +254,20 @@ proc bus_nets {block} {
     return [lsort -unique $nets]
 }
 
-# Long bus runs off M2
-# The bus plan puts these buses on M4 and M6, but the global router runs
-# many of them along the spine on M2 (top-route-5: 8 of 9 buses off the
-# plan, the worst nets 100 to 126 um on M2). Closing M2 to the router over
-# the whole spine did move them, but it also put every short net in the
-# spine on M3 and M4, and the clock arrived 100 ps later. So only the bus
-# nets' guides change: each M2 run of min_tiles tiles or more goes to M4,
-# and each of its end tiles keeps M2 and gains M3, so that the run still
-# joins its neighbours.
-proc promote_bus_guides {block min_tiles} {
+# Long runs moved up
+# The global router puts long runs on whatever layer is free at the time, and
+# routing later runs the planned nets there too. Each run of a net on one of
+# from_layers that spans min_tiles routing tiles or more moves to to_layer,
+# and each of its end tiles gets every layer from the run's own up to
+# to_layer, so that the run still joins its neighbours. Returns the number
+# of runs moved.
+proc promote_guides {block nets from_layers to_layer min_tiles} {
     set tech [ord::get_db_tech]
-    set m2 [$tech findLayer M2]
-    set m3 [$tech findLayer M3]
-    set m4 [$tech findLayer M4]
+    set target [$tech findLayer $to_layer]
     set tile [routing_tile $block]
     set promoted 0
-    set nets 0
-    foreach net [bus_nets $block] {
-        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    foreach net $nets {
+        if {[$net isDoNotTouch]} continue
         set boxes {}
         set changed 0
         foreach guide [$net getGuides] {
@@ -280,15 +275,16 @@ proc promote_bus_guides {block min_tiles} {
             set box [$guide getBox]
             set x_low [$box xMin]
             set x_high [$box xMax]
-            if {$layer ne $m2 || $x_high - $x_low < $min_tiles * $tile} {
-                lappend boxes [list $layer [$guide getViaLayer] $x_low [$box yMin] $x_high [$box yMax]]
-                continue
-            }
             set y_low [$box yMin]
             set y_high [$box yMax]
-            lappend boxes [list $m4 $m4 $x_low $y_low $x_high $y_high]
+            if {[$layer getName] ni $from_layers || $x_high - $x_low < $min_tiles * $tile} {
+                lappend boxes [list $layer [$guide getViaLayer] $x_low $y_low $x_high $y_high]
+                continue
+            }
+            lappend boxes [list $target $target $x_low $y_low $x_high $y_high]
             foreach x [list $x_low [expr {$x_high - $tile}]] {
-                foreach end_layer [list $m2 $m3] {
+                for {set number [$layer getRoutingLevel]} {$number < [$target getRoutingLevel]} {incr number} {
+                    set end_layer [$tech findRoutingLayer $number]
                     lappend boxes [list $end_layer $end_layer $x $y_low [expr {$x + $tile}] $y_high]
                 }
             }
@@ -303,8 +299,45 @@ proc promote_bus_guides {block min_tiles} {
             $box init $x_low $y_low $x_high $y_high
             odb::dbGuide_create $net $layer $via_layer $box 0
         }
-        incr nets
     }
-    puts "promote_bus_guides: $promoted M2 runs of $nets bus nets moved to M4"
+    return $promoted
+}
+
+# Long bus runs off M2
+# The bus plan puts these buses on M4 and M6, but the global router runs
+# many of them along the spine on M2 (top-route-5: 8 of 9 buses off the
+# plan, the worst nets 100 to 126 um on M2). Closing M2 to the router over
+# the whole spine did move them, but it also put every short net in the
+# spine on M3 and M4, and the clock arrived 100 ps later. So only the bus
+# nets' M2 runs of min_tiles tiles or more go to M4.
+proc promote_bus_guides {block min_tiles} {
+    set nets {}
+    foreach net [bus_nets $block] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    set promoted [promote_guides $block $nets {M2} M4 $min_tiles]
+    puts "promote_bus_guides: $promoted M2 runs of [llength $nets] bus nets moved to M4"
+    return $promoted
+}
+
+# Clock trunk and partition branch on M6
+# The trunk's three 110 um stages and the partition branch's two arms are
+# built for M6, but the global router put them on M4 or M6 from run to run:
+# top-route-5 had the trunk on M6 and the west arm on M4, and the next build
+# had both on M4, which delayed the whole tree by about 50 ps at global route.
+proc promote_clock_guides {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[regexp {^clk_(trunk_\d+|part_west|part_east)_net$} [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    if {[llength $nets] < 3} {
+        error "promote_clock_guides: [llength $nets] trunk and arm nets found"
+    }
+    set promoted [promote_guides $block $nets {M2 M4} M6 3]
+    puts "promote_clock_guides: $promoted runs of [llength $nets] clock nets moved to M6"
     return $promoted
 }
