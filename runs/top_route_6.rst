@@ -51,6 +51,20 @@ closed every short net in the spine, the clock's leaves among them, climbed
 to M3 and M4. The second attempt was stopped in its detailed route for that
 reason.
 
+Third attempt: bus guides only
+------------------------------
+
+With M2 open and only the bus nets' guides moved, the global route still
+delayed the clock against top-route-5 (mean late arrival at SS 469.0 against
+422.3 ps at the partitions' clock pins, 772.8 against 712.5 ps at the top's
+registers), and after repair ``pt_first[339]`` missed setup by 69.5 ps at
+global route. The clock tree itself was the same as top-route-5's (its
+latency report at the tree stage matches to 0.1 ps). The difference was in
+the guides: the router had put the trunk's three 110 um stages on M4, where
+top-route-5 had them on M6 (``clk_trunk_0_net`` 109 um of M4 against 102 um
+of M6). Both builds had the partition branch's west arm on M4 and its east
+arm on M6. The third attempt was stopped in its detailed route.
+
 Present form
 ------------
 
@@ -58,7 +72,10 @@ M2 is open again. After every global route of the route and ECO stages,
 each M2 run of a bus net that spans three routing tiles or more moves to
 M4, and its end tiles keep M2 and gain M3 (``promote_bus_guides``). On the
 clock-tree database this moved 1,621 runs of 1,338 nets and left no long
-bus net off the plan in the guides (last column above).
+bus net off the plan in the guides (last column above). The trunk's stages
+and both arms of the partition branch get the same move from M2 or M4 to
+M6 (``promote_clock_guides``; 8 runs of 6 nets on the third attempt's
+database).
 
 Not yet run
 -----------
