@@ -77,9 +77,47 @@ and both arms of the partition branch get the same move from M2 or M4 to
 M6 (``promote_clock_guides``; 8 runs of 6 nets on the third attempt's
 database).
 
+Route
+-----
+
+The route stage ran in 3,197 s and left 0 DRC markers. Every long
+pass-through net kept its track. On the extracted parasitics, ahead of the
+ECO:
+
+================================ ======================= ==================
+figure at SS (hold at FF)        top-route-5             top-route-6
+================================ ======================= ==================
+setup WNS                        +13.1 ps                +14.3 ps
+hold WNS                         -9.3 ps                 -7.5 ps
+clock at the partitions' pins    396.2 to 435.0 ps       390.0 to 411.0 ps
+clock at the top's registers     639.4 to 730.2 ps       630.8 to 736.4 ps
+================================ ======================= ==================
+
+With both arms of the partition branch on M6 the partitions' clock pins
+now lie within 21 ps of one another, against 39 ps.
+
+``flow/check_bus_plan.tcl`` on the routed database (``STAGE=5_route``),
+with the check judging each net by its run along the plan's direction:
+
+================== ========================== ==========================
+bus                top-route-5 (off / judged) top-route-6 (off / judged)
+================== ========================== ==========================
+pass-through south 8 / 1,048                  8 / 1,048
+pass-through north 0 / 1,040                  0 / 1,040
+sample broadcast   57 / 381                   1 / 536 (worst 72%)
+bank read request  16 / 60                    0 / 76
+bank read return   152 / 949                  0 / 949
+sample credit      1 / 8                      0 / 8
+result stream      31 / 54                    0 / 54
+ring               28 / 43                    0 / 43
+================== ========================== ==========================
+
+The eight pass-through nets left run 31 to 34 um on M2 and about 88 um on
+M3: they are not among the long runs that get straight M6 guides, and the
+bus guides leave the pass-through alone.
+
 Not yet run
 -----------
 
-This record is written while the build runs; the routed figures, the bus
-plan check on the routed database, the sign-off run and flat timing follow
-here when they exist.
+The ECO and slew stages, the final stage, the sign-off run and flat timing
+follow here when they exist.
