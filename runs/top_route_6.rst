@@ -116,8 +116,23 @@ The eight pass-through nets left run 31 to 34 um on M2 and about 88 um on
 M3: they are not among the long runs that get straight M6 guides, and the
 bus guides leave the pass-through alone.
 
+ECO and slew round
+------------------
+
+The ECO stage added 6 clock delay buffers in its balance step, held 1,560
+station output nets through its hold repair, and routed the whole block
+again from its guides with 0 markers; on its own extracted parasitics it
+reads setup +13.5 ps at SS and hold +5.4 ps at FF (top-route-5: +13.1 and
+-9.3 ps before its ECO). Its incremental global route gave one bus net a new
+M2 run, which went to M4.
+
+With the views' 320 ps limit on every partition pin, the top's own repair
+already held the nets into the partitions, and the slew round found 42
+partition inputs over 150 ps on the ECO's parasitics, against 690 on
+top-route-5, and buffered them.
+
 Not yet run
 -----------
 
-The ECO and slew stages, the final stage, the sign-off run and flat timing
-follow here when they exist.
+The slew round's detailed route, the final stage, the sign-off run and flat
+timing follow here when they exist.
