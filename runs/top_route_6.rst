@@ -131,6 +131,23 @@ already held the nets into the partitions, and the slew round found 42
 partition inputs over 150 ps on the ECO's parasitics, against 690 on
 top-route-5, and buffered them.
 
+Port budgets in the new contexts
+--------------------------------
+
+``tools/port_budgets.tcl`` was run again on this route's database
+(``BUDGET_STAGE=5_route``, output to a scratch folder), and
+``tools/checks/budget_slack.tcl`` held the partition to the budgets that it
+gave, which carry the 40 ps margins for the top's later stages. The top's
+own repair now buffers the nets into the partitions, so the sample and
+request inputs arrive later (``din_data`` asks 678 ps of input delay against
+the committed 534, ``brd_req_addr`` 655 against 481) and earlier at FF
+(``din_data``'s minimum -6 ps against +11). At SS two ports miss:
+``brd_req_addr[6]`` by 38.3 ps and ``brd_req_addr[7]`` by 28.2 ps, both
+within the 40 ps margin; at FF 47 ports miss hold by up to 7.3 ps
+(``din_data[36]``). The committed budgets therefore do not hold in these
+contexts with their margins. Flat timing of the final build is the check
+without margins.
+
 Not yet run
 -----------
 
