@@ -148,8 +148,19 @@ within the 40 ps margin; at FF 47 ports miss hold by up to 7.3 ps
 contexts with their margins. Flat timing of the final build is the check
 without margins.
 
+Final
+-----
+
+Stage times: route 3,197 s, ECO 3,252 s, slew round 3,400 s (its whole
+detailed route ended with 0 violations), final 128 s. The final stage reads
+setup +17.1 ps at SS and hold +6.4 ps at FF on its own extraction
+(``6_final_timing.rpt``; top-route-5 after its second slew round: +27.0 and
++4.0 ps). The bus plan check on the final database gives the same two
+failures as on the route (pass-through south 8 of 1,048; sample broadcast 1
+of 537, worst 49%). Layout picture: ``top_route_6_final.png``.
+
 Not yet run
 -----------
 
-The slew round's detailed route, the final stage, the sign-off run and flat
-timing follow here when they exist.
+The whole sign-off run and flat timing on the final database follow here
+when they exist.
