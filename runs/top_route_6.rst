@@ -159,8 +159,24 @@ setup +17.1 ps at SS and hold +6.4 ps at FF on its own extraction
 failures as on the route (pass-through south 8 of 1,048; sample broadcast 1
 of 537, worst 49%). Layout picture: ``top_route_6_final.png``.
 
-Not yet run
------------
+Flat timing and sign-off
+------------------------
 
-The whole sign-off run and flat timing on the final database follow here
-when they exist.
+``make check-flat-timing`` passes every run with no pin over its transition
+limit: func at SS setup +7.1 ps and hold +24.8 ps, at FF +211.0 and
++6.3 ps; shift at SS +176.2 and +25.6 ps, at FF +525.0 and +6.3 ps.
+
+``signoff run signoff/lovage_dpe.toml --out build/signoff/lovage_dpe.full
+-j 8`` on the final database passed every check that had finished after 18
+minutes (slack 30 of 30, electrical, clocks, LVS, routing, power, the logic
+checks and the mutants) but the IR drop on VSS:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 564 s
+            fail drop/VSS: 2.3061 % (at most 2), 16.1 mV at place9343 (212.976, 145.8)
+
+VDD passes. top-route-5 read 1.66% on VSS. The worst point is a repair
+buffer on the spine's south edge, against the partitions' top edge, where
+the top's own repair now places the buffers on the nets into the
+partitions. The cause is not yet read from the drop map.
