@@ -179,4 +179,11 @@ checks and the mutants) but the IR drop on VSS:
 VDD passes. top-route-5 read 1.66% on VSS. The worst point is a repair
 buffer on the spine's south edge, against the partitions' top edge, where
 the top's own repair now places the buffers on the nets into the
-partitions. The cause is not yet read from the drop map.
+partitions. From the run's ``ir/VSS.voltage.csv``: of the 146 points over 11.2 mV
+(1.6%), 143 lie in the spine's bottom row (y = 145.8 um) between x = 200
+and 240 um, among the ``place*`` buffers of the top's placement repair and
+fill; top-route-5's worst VSS point was 11.6 mV, at a partition's pin. The
+repair now strings buffers along that row on the nets into u_part4 and
+u_part5, so the row's rail carries a cluster of switching cells far from
+the nearest strap connection. The mend (spreading those buffers, or
+tying the edge rows to the grid more often) is not yet tried.
