@@ -167,9 +167,12 @@ limit: func at SS setup +7.1 ps and hold +24.8 ps, at FF +211.0 and
 +6.3 ps; shift at SS +176.2 and +25.6 ps, at FF +525.0 and +6.3 ps.
 
 ``signoff run signoff/lovage_dpe.toml --out build/signoff/lovage_dpe.full
--j 8`` on the final database passed every check that had finished after 18
-minutes (slack 30 of 30, electrical, clocks, LVS, routing, power, the logic
-checks and the mutants) but the IR drop on VSS:
+-j 8`` on the final database ended ``SIGNOFF FAIL lovage_dpe (not signed
+off): 28 passed; failed: ir`` after 35 minutes (excerpt in
+``top_route_6_signoff.txt``). Slack passes 30 of 30, and DRC (on a sample of
+windows), LVS, routing, electrical, clocks, power, the logic checks and the
+mutants pass. It ran from a checkout outside the project's usual place, so
+its lock check reads not applicable. The IR drop on VSS fails:
 
 ::
 
