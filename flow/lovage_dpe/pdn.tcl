@@ -24,9 +24,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
-# Partitions: their M5 supply pins take stacks from the M8 straps above
+# Partitions: their M5 supply pins take stacks from the M8 straps above.
+# The grid's keep-out around them is half the placement keep-out. With the
+# full 1 um, the spine's M5 straps stopped short of its outermost VSS rails,
+# 1.08 um from the partitions, since a via there would have come within M5
+# spacing of the keep-out. Those two rails then reached the grid at only 56
+# of 123 straps, and top-route-6 failed the VSS drop (2.31%) on buffers in
+# the spine's bottom row.
+set grid_halo_um [expr {$partition_halo_um / 2}]
 define_pdn_grid -name partitions -macro -cells $hardened -voltage_domains CORE \
-    -halo [lrepeat 4 $partition_halo_um]
+    -halo [lrepeat 4 $grid_halo_um]
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen
