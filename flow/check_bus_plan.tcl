@@ -217,7 +217,9 @@ foreach line [lrange $lines 1 end] {
 # layers. Pin access and jogs take the rest, so a share is allowed for them.
 # A net is judged when its run in the plan's direction is long. A net that
 # runs across it, such as a drop through the spine to a partition's pin on M3
-# or M5, is counted apart.
+# or M5, is counted apart. A branch that only feeds scan inputs carries the
+# chain, which is stitched by location and has no planned layer, so it is
+# counted apart as well.
 set long_net_um 20.0
 set planned_share 0.80
 
@@ -242,6 +244,18 @@ proc repeated_nets {net} {
         }
     }
     return $found
+}
+
+proc scan_only {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0 && [llength [$net getBTerms]] == 0}]
 }
 
 proc layer_lengths {net} {
@@ -292,11 +306,16 @@ if {$routed} {
         set off_plan 0
         set checked 0
         set across 0
+        set chain 0
         set worst_share 1.0
         foreach net [lsort -unique $nets] {
             set lengths [layer_lengths $net]
             set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
             if {$total < $long_net_um} continue
+            if {[scan_only $net]} {
+                incr chain
+                continue
+            }
             set along 0.0
             set planned 0.0
             dict for {layer length} $lengths {
@@ -319,10 +338,10 @@ if {$routed} {
             incr checked
         }
         if {$off_plan} {
-            fail [format "%s: %d of %d long nets run under %.0f%% of their length on %s (worst %.0f%%); %d more run across the plan's direction" \
-                $bus $off_plan $checked [expr {100 * $planned_share}] $layers [expr {100 * $worst_share}] $across]
+            fail [format "%s: %d of %d long nets run under %.0f%% of their length on %s (worst %.0f%%); %d more run across the plan's direction, %d feed scan inputs only" \
+                $bus $off_plan $checked [expr {100 * $planned_share}] $layers [expr {100 * $worst_share}] $across $chain]
         } else {
-            puts [format "%s: %d long nets, at least %.0f%% on %s; %d more run across the plan's direction" $bus $checked [expr {100 * $worst_share}] $layers $across]
+            puts [format "%s: %d long nets, at least %.0f%% on %s; %d more run across the plan's direction, %d feed scan inputs only" $bus $checked [expr {100 * $worst_share}] $layers $across $chain]
         }
         incr routed_nets $checked
     }
