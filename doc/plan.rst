@@ -242,6 +242,13 @@ its end tiles to join its neighbours. Closing M2 to the router over the
 whole spine did the same for the buses, but it pushed the spine's short
 nets onto M3 and M4 and delayed the clock by about 100 ps.
 
+``make lovage_dpe-check`` holds the placed and the routed top to the table.
+It judges every net of a bus, from a station register or a port through its
+repeaters, whose run along the plan's direction is 20 um or more, and wants
+80% of that run on the plan's layers. A branch that only feeds scan inputs
+(a station's scan-out to the next register of its chain) is counted apart,
+since the chains are stitched by location and have no planned layer.
+
 Resets and settings
 -------------------
 
@@ -293,6 +300,14 @@ bumps, the drop analysis (run by hand on that database, with the stacks
 added to it in the same session) read 3.70% on VSS and 3.71% on VDD without
 the stacks, worst at the partitions' nodes, and 1.68% and 1.73% with them.
 The whole run on the rebuilt top gives the record's figure.
+
+The top's M5 straps keep 0.5 um from the partitions, half the placement
+keep-out. The spine's outermost rows have their rails 1.08 um from the
+partitions, and with the full 1 um keep-out the grid left a via on those
+rails out wherever it would have come within M5 spacing of the keep-out. The
+spine's bottom and top VSS rails then reached the straps at 56 of 123
+places, and top-route-6, whose repair strung buffers along the bottom row,
+read 2.31% of VSS drop there.
 
 Scan
 ----
