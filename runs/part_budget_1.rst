@@ -56,9 +56,13 @@ than the one committed; the constraints were the same. It ran from a
 checkout outside the project's usual place, so its lock check found no
 locked limits to compare and reads not applicable.
 
+The same run was repeated on the same database from the project's own
+checkout, with the locked limits compared: ``SIGNOFF PASS dpe_part: 27
+passed`` (lock 2 of 2, setup +7.1 ps at SS, hold +9.7 ps at FF; 32 minutes at
+``-j 4``; excerpt at the end of ``part_budget_1.txt``).
+
 Open
 ----
 
 The top must be rebuilt on this partition's views before the two can be
-signed off together, and the sign-off run must be repeated from the
-project's own checkout so that the lock is compared.
+signed off together (top-route-6 and top-route-7).
