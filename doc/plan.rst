@@ -196,6 +196,16 @@ SS). Meeting the target needs the SRAMs' lead made a planned and bounded
 offset, and a tighter register tree in the partition, whose registers alone
 spread over 102 ps.
 
+The lead cannot simply be taken out. On part-budget-1 as routed, the SRAMs'
+clock pins are at 88 to 154 ps from the partition's pin at SS and its
+registers at 257 to 326 ps. The SRAM inputs' hold slack at FF is 13.8 ps at
+the least (the lower first-trip bank) and 41.9 to 70.9 ps at the other banks,
+while their setup slack is 134 ps or more and the read paths have 289 ps or
+more. Clocking the SRAMs 140 ps later would leave 609 of their 625 inputs
+short of hold by 51 ns in all (with a 10 ps margin), which at 10 to 15 ps a
+hold buffer is an estimated 3,500 to 5,000 more cells in the lanes beside
+the banks.
+
 Partition port budgets
 ----------------------
 
