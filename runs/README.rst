@@ -159,3 +159,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 (sign-off deck)
      - 6,890
      - ``part_budget_1.rst``
+   * - top-route-6
+     - ``lovage_dpe``
+     - rebuilt on part-budget-1 with the bus guides; GDS, whole sign-off run: FAIL on the VSS drop alone (2.31%)
+     - +17.1 in sign-off; +7.1 flat across both levels
+     - 0
+     - +6.3 in sign-off and flat
+     - none left by global route
+     - 0 after the route, the ECO and the slew round
+     - 4,806 in sign-off
+     - ``top_route_6.rst``
