@@ -18,11 +18,11 @@ CHECK_TOP_DB = $(firstword $(wildcard $(CHECK_TOP)/6_final.odb $(CHECK_TOP)/3_pl
 verdict = if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; fi; exit $$status
 
 .PHONY: check-own check-views check-xprop check-scan check-flat-timing check-netlist-latency check-targets
-.PHONY: check-equiv-cordic
+.PHONY: check-equiv-cordic check-budgets
 
 check-own:
 	@status=0; \
-	$(MAKE) --no-print-directory -k check-equiv-cordic check-xprop check-scan check-flat-timing check-netlist-latency check-targets || status=1; \
+	$(MAKE) --no-print-directory -k check-equiv-cordic check-xprop check-scan check-flat-timing check-netlist-latency check-targets check-budgets || status=1; \
 	$(call verdict,check-own)
 
 # The rotator's 01 quadrant test may read bit 14 as 1: an equivalence proof of
@@ -128,3 +128,17 @@ check-targets: check-views
 	    --part-db $(CHECK_PART)/2_floorplan.odb --top-db $(CHECK_TOP_DB) \
 	    --part-report $(SIGNOFF_PART_REPORT) --top-report $(SIGNOFF_TOP_REPORT) || status=1; \
 	$(call verdict,check-targets)
+
+# The partition's committed port budgets against what the routed top leaves
+# each port: the budgets derived again from the top's final database with
+# both margins at 0, and every one within the committed figure
+check-budgets:
+	@mkdir -p $(CHECKS)/budgets
+	@status=0; \
+	env BUDGET_STAGE=6_final BUDGET_OUT=$(CHECKS)/budgets BUDGET_SETUP_MARGIN=0 BUDGET_HOLD_MARGIN=0 \
+	    BUDGET_FILE=$(CHECKS)/budgets/context.tcl BUDGET_PORTS=$(CHECKS)/budgets/context.toml \
+	    $(OPENROAD) tools/port_budgets.tcl > $(CHECKS)/budgets/context.log 2>&1 \
+	&& python3 $(CHECK_TOOLS)/budget_context.py constraints/dpe_part.budgets.tcl $(CHECKS)/budgets/context.tcl \
+	    > $(CHECKS)/budgets/report.txt || status=1; \
+	grep FAIL $(CHECKS)/budgets/report.txt; tail -n1 $(CHECKS)/budgets/report.txt; \
+	$(call verdict,check-budgets)

@@ -53,8 +53,16 @@ source flow/lovage_dpe/open.tcl
 set_thread_count 2
 
 # Margins for the top's later stages. The note goes into the budget file.
+# BUDGET_SETUP_MARGIN and BUDGET_HOLD_MARGIN set others, such as 0 to read
+# a routed context as it is (tools/checks/budget_context.py).
 set setup_margin_ps 40
 set hold_margin_ps 40
+if {[info exists ::env(BUDGET_SETUP_MARGIN)]} {
+    set setup_margin_ps $::env(BUDGET_SETUP_MARGIN)
+}
+if {[info exists ::env(BUDGET_HOLD_MARGIN)]} {
+    set hold_margin_ps $::env(BUDGET_HOLD_MARGIN)
+}
 set margin_note {
 Both margins cover the top's later stages. Global routing of the top moved
 the worst figure of most port groups by up to 25 ps for setup and 31 ps for
