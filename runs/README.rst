@@ -169,3 +169,23 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 after the route, the ECO and the slew round
      - 4,806 in sign-off
      - ``top_route_6.rst``
+   * - part-budget-2
+     - ``dpe_part``
+     - trial on budgets from top-route-7 and the clock gate chains; stopped in routing (hold -24.8 ps at global route on the sample link)
+     - +2.5 at global route
+     - 0
+     - -24.8 at global route
+     - none left by global route
+     - not routed
+     - not finished
+     - ``part_budget_2.rst``
+   * - top-route-7
+     - ``lovage_dpe``
+     - rebuilt from the floorplan with the spine's edge rails tied to the grid; GDS, whole sign-off run: SIGNOFF PASS
+     - +10.0 in sign-off; +7.1 flat across both levels
+     - 0
+     - +6.4 in sign-off and flat
+     - none left by global route
+     - 0 after the route, the ECO and the slew round; 0 judged in sign-off (436 of 2,178 windows)
+     - 4,803 in sign-off
+     - ``top_route_7.rst``
