@@ -116,5 +116,9 @@ report for the partition's figures):
   ``brd_req_sel`` by 85 ps, ``din_skip`` by 65 ps, the scan and ring links
   by 2 to 19 ps); every hold budget holds.
 
+CI: ``.ci/run`` from a clean clone with an empty HOME ended ``ci: 5 passed,
+0 failed`` at ``2b27ab0`` in about 20 minutes, beside another build of the
+top; the commits after it change only records and documents.
+
 Not run: a single ``make signoff`` from a clean checkout. The build folder
 holds part-budget-1 and this run, each made with ``make`` stage by stage.
