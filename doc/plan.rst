@@ -239,6 +239,21 @@ the same budgets in both modes (``signoff/dpe_part.ports.toml``, written by
 the same script). The partition rebuilt on them (run part-budget-1) signs
 off with setup +7.1 ps and hold +9.7 ps.
 
+A budget holds when the partition meets it and the top keeps within it.
+``make check-budgets`` judges the top's side: it derives the budgets again
+from the routed top with both margins at 0, which gives what the top
+actually leaves each port, and compares them with the committed ones. On
+top-route-7 the top exceeds 12 of the 42: the sample and request inputs by
+65 to 121 ps, since the top's repair now buffers those nets to the views'
+320 ps transition limit with weak cells (``din_data[35]`` takes 411 ps from
+its register's clock to ``u_part3``'s pin, with 272 ps to spare against the
+view), and the ring and scan links between partitions by 2 to 19 ps, since
+a link's budget gives each side half of what is left. Deriving the budgets
+again from that context does not mend it: the partition then keeps only
+about 140 ps at SS between setup and hold on its sample link (run
+part-budget-2). The top's flow has to hold itself to the committed budgets
+instead, so that they act as a contract between the levels.
+
 Bus routing
 -----------
 
