@@ -189,3 +189,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 after the route, the ECO and the slew round; 0 judged in sign-off (436 of 2,178 windows)
      - 4,803 in sign-off
      - ``top_route_7.rst``
+   * - release-1
+     - both
+     - ``make signoff`` from a clean clone; the partition's placement and tree match part-budget-1's; routing not finished when recorded
+     - +14.8 after the tree (partition)
+     - 0
+     - +14.8 after the tree (partition)
+     - not routed
+     - not routed
+     - not finished
+     - ``release_1.rst``
