@@ -186,15 +186,16 @@ tree from its pin.
 
 The project holds clock skew and insertion delay across both levels to 5%
 of the period (47 ps), the figure that sign-off applies to the registers at
-each level's ports. It is missed. On top-route-5 after its second slew
-round, flat timing at SS (``check-targets``) gives the registers of both levels 610 to 735 ps
-of late arrival (partition registers 610 to 712 ps, mean 666.5; top
-registers 668 to 735 ps, mean 690.9), a spread of 124.6 ps. The SRAMs'
-clock pins arrive at 528 to 674 ps, and the worst launch and capture pairs
-join an SRAM and a register in its own partition (175.0 ps of setup skew at
-SS). Meeting the target needs the SRAMs' lead made a planned and bounded
-offset, and a tighter register tree in the partition, whose registers alone
-spread over 102 ps.
+each level's ports. It is missed. On top-route-7 (with part-budget-1),
+flat timing at SS (``check-targets``) gives the registers of both levels
+583.3 to 723.5 ps of late arrival (partition mean 653.6 ps, top mean
+680.1 ps), a spread of 140.2 ps. The SRAMs' clock pins arrive at 500.7 to
+613.0 ps, and the worst launch and capture pairs join an SRAM and a register
+in its own partition (177.3 ps of setup skew at SS). On top-route-5 the
+registers had spread over 124.6 ps and the setup skew was 175.0 ps. Meeting
+the target needs the SRAMs' lead made a planned and bounded offset, and a
+tighter register tree in the partition, whose registers alone spread over
+about 70 ps at SS (257 to 326 ps on part-budget-1 by itself).
 
 The lead cannot simply be taken out. On part-budget-1 as routed, the SRAMs'
 clock pins are at 88 to 154 ps from the partition's pin at SS and its
