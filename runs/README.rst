@@ -191,7 +191,7 @@ that rests on the typical-only SRAM view is an estimate.
      - ``top_route_7.rst``
    * - release-1
      - both
-     - ``make signoff`` from a clean clone; the partition's placement and tree match part-budget-1's; routing not finished when recorded
+     - ``make signoff`` from a clean clone; the partition's routed database is the same file as part-budget-1's; its ECO not finished when recorded
      - +14.8 after the tree (partition)
      - 0
      - +14.8 after the tree (partition)

@@ -12,5 +12,10 @@ timing reports are identical (after placement setup +14.6 ps and hold
 -48.2 ps with ideal clocks, after the tree +14.8 ps and +14.8 ps, as
 recorded for part-budget-1).
 
-The run had reached the partition's route stage when this record was
-written; its later stages, the top and both sign-off runs have not run yet.
+Its routed database (``5_route.odb``) is then byte for byte the same file
+as part-budget-1's (sha256 ``6e68500afe0fcc5c...``), so the stages at the
+pinned thread counts repeat exactly.
+
+The run had reached the partition's extraction and ECO stages when this
+record was written; the partition's later stages, the top and both sign-off
+runs have not run yet.
