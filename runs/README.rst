@@ -195,7 +195,7 @@ that rests on the typical-only SRAM view is an estimate.
      - +14.8 after the tree (partition)
      - 0
      - +14.8 after the tree (partition)
-     - not routed
-     - not routed
+     - none left by global route (partition)
+     - 0 after the partition's route (the same database as part-budget-1's)
      - not finished
      - ``release_1.rst``
