@@ -45,6 +45,28 @@ proc slvt_twin {master} {
     return $twin
 }
 
+# Every cell of a path's data part to SLVT. The path's pins run from the
+# endpoint back to its startpoint, and on into the clock network, which
+# stays as it is.
+proc swap_path {end} {
+    global block swapped
+    set count 0
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+        if {[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] isDoNotTouch]} continue
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq "NULL"} continue
+        set from [[$inst getMaster] getName]
+        replace_cell [get_full_name $cell] [lindex [get_lib_cells */[$twin getName]] 0]
+        lappend swapped [list [$inst getName] $from [$twin getName]]
+        incr count
+    }
+    return $count
+}
+
 proc worst_setup {} {
     global setup_corner
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $setup_corner] max]]
@@ -74,28 +96,114 @@ for {set round 0} {$round < 500} {incr round} {
     if {$end eq ""} break
     set endpoint [get_full_name [[$end path] pin]]
     set slack [sta::time_sta_ui [$end slack]]
-    set count 0
-    # The path's pins run from the endpoint back to its startpoint, and on
-    # into the clock network, which stays as it is
-    foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
-        if {[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] isDoNotTouch]} continue
-        set twin [slvt_twin [$inst getMaster]]
-        if {$twin eq "NULL"} continue
-        set from [[$inst getMaster] getName]
-        replace_cell [get_full_name $cell] [lindex [get_lib_cells */[$twin getName]] 0]
-        lappend swapped [list [$inst getName] $from [$twin getName]]
-        incr count
-    }
+    set count [swap_path $end]
     sta::find_timing
     puts [format "eco_vt: %s at %.1f ps, %d cells to SLVT, now %.1f ps" $endpoint $slack $count \
         [get_property [get_pins $endpoint] slack_max]]
     if {!$count} {
         lappend stuck $endpoint
     }
+}
+
+# Partition outputs to their budgets
+# The stages before this one hold only the partition inputs that the top
+# drives to their budgets (budgets.tcl), and leave each output's path to the
+# view's clock-to-output. On top-route-9 the balance of the partition arms
+# clocked the east partitions about 32 ps later, and u_part7's bank_done then
+# needed 304 ps of its capture edge at the top against a budget of 300. Each
+# output is counted here as tools/port_budgets.tcl counts it: the required
+# time at the pin less the clock pin's late arrival must leave the period,
+# less the setup uncertainty and the budget, after the partition's mean
+# register clock arrival. Where it does not, with a margin of a few ps, the
+# cells of the top's part of the worst path through the pin take SLVT.
+# Outputs that feed another partition are links, which the views time from
+# that side.
+set output_margin_ps 3.0
+set setup_uncertainty_ps 30.0
+source $build_dir/budgets/partition_insertion.tcl
+
+proc path_json {args} {
+    sta::redirect_string_begin
+    report_checks {*}$args -format json
+    return [sta::redirect_string_end]
+}
+
+proc json_ps {text pattern} {
+    if {![regexp $pattern $text -> value]} {
+        error "eco_vt: no match for $pattern in a path report"
+    }
+    return [expr {$value * 1e12}]
+}
+
+# Required time at the pin less the clock pin's late arrival, at SS
+proc output_figure {pin} {
+    global setup_corner
+    set text [path_json -through $pin -path_delay max -corner $setup_corner]
+    if {![string match *data_arrival_time* $text]} {
+        return {}
+    }
+    set at [string first "\"pin\": \"[get_full_name $pin]\"" $text]
+    if {$at < 0} {
+        error "eco_vt: the path report through [get_full_name $pin] does not pass it"
+    }
+    set arrival [json_ps [string range $text $at end] {"arrival": ([-0-9.eE+]+)}]
+    set start [string first "\"source_clock_path\": \[" $text]
+    set end [string first "\]" $text $start]
+    set clock_arrivals [regexp -all -inline {"arrival": ([-0-9.eE+]+)} [string range $text $start $end]]
+    if {$start < 0 || ![llength $clock_arrivals]} {
+        error "eco_vt: no source clock path through [get_full_name $pin]"
+    }
+    set launch [expr {[lindex $clock_arrivals end] * 1e12}]
+    set slack [json_ps $text {"slack": ([-0-9.eE+]+)}]
+    return [expr {$arrival + $slack - $launch}]
+}
+
+proc feeds_partition {pin} {
+    global setup_corner hardened
+    set end [lindex [find_timing_paths -through $pin -path_delay max -corner $setup_corner] 0]
+    set cell [get_cells -of_objects [[$end path] pin]]
+    return [expr {[get_property $cell ref_name] eq $hardened}]
+}
+
+set output_pins {}
+foreach budget [budget_lines constraints/dpe_part.budgets.tcl] {
+    lassign $budget direction clock bound value ports
+    if {$direction ne "output" || $bound ne "max"} continue
+    set needed [expr {[get_property [get_clocks $clock] period] - $setup_uncertainty_ps \
+        + [dict get $insertion $clock ss] - $value + $output_margin_ps}]
+    foreach instance $part_instances {
+        foreach pattern $ports {
+            foreach pin [get_pins $instance/$pattern] {
+                if {[get_property $pin arrival_max_rise] < -1e30 || [feeds_partition $pin]} continue
+                lappend output_pins [list $pin $needed $value]
+            }
+        }
+    }
+}
+set output_short {}
+foreach entry $output_pins {
+    lassign $entry pin needed value
+    set name [get_full_name $pin]
+    for {set round 0} {$round < 20} {incr round} {
+        set figure [output_figure $pin]
+        if {$figure eq "" || $figure >= $needed} break
+        set end [lindex [find_timing_paths -through $pin -path_delay max -corner $setup_corner] 0]
+        set count [swap_path $end]
+        sta::find_timing
+        puts [format "eco_vt: %s %.1f ps short of its budget of %.0f ps, %d cells to SLVT" \
+            $name [expr {$needed - $figure}] $value $count]
+        if {!$count} break
+    }
+    if {$round} {
+        puts [format "eco_vt: %s now %.1f ps within its budget and margin" $name [expr {$figure - $needed}]]
+    }
+    if {$figure ne "" && $figure < $needed} {
+        lappend output_short [format "%s %.1f ps" $name [expr {$needed - $figure}]]
+    }
+}
+puts "eco_vt: [llength $output_pins] partition output pins checked against their budgets"
+if {[llength $output_short]} {
+    puts "eco_vt: short of budget and margin after the swaps: [join $output_short {, }]"
 }
 
 set setup_after [worst_setup]
