@@ -105,20 +105,24 @@ for {set round 0} {$round < 500} {incr round} {
     }
 }
 
-# Partition outputs to their budgets
+# Partition outputs and links to their budgets
 # The stages before this one hold only the partition inputs that the top
-# drives to their budgets (budgets.tcl), and leave each output's path to the
-# view's clock-to-output. On top-route-9 the balance of the partition arms
-# clocked the east partitions about 32 ps later, and u_part7's bank_done then
-# needed 304 ps of its capture edge at the top against a budget of 300. Each
-# output is counted here as tools/port_budgets.tcl counts it: the required
-# time at the pin less the clock pin's late arrival must leave the period,
-# less the setup uncertainty and the budget, after the partition's mean
-# register clock arrival. Where it does not, with a margin of a few ps, the
-# cells of the top's part of the worst path through the pin take SLVT.
-# Outputs that feed another partition are links, which the views time from
-# that side.
-set output_margin_ps 3.0
+# drives to their budgets (budgets.tcl). An output's path is left to the
+# view's clock-to-output, and a link between two partitions to both views.
+# On top-route-9 the balance of the partition arms clocked the east
+# partitions about 32 ps later, and u_part7's bank_done then needed 304 ps of
+# its capture edge at the top against a budget of 300. Each output and link
+# is counted here as tools/port_budgets.tcl counts it, and where one comes
+# within a few ps of its budget, the top's cells on the worst path through
+# the pin take SLVT.
+#   output  required time at the pin less the clock pin's late arrival, at
+#           least the period less the setup uncertainty and the budget,
+#           after the partition's mean register clock arrival
+#   link    arrival at the far pin less the launching partition's
+#           clock-to-output, the far clock pin's early arrival and the common
+#           path credit, at most twice the smaller of the two budgets less
+#           the period, plus the setup uncertainty
+set budget_margin_ps 3.0
 set setup_uncertainty_ps 30.0
 source $build_dir/budgets/partition_insertion.tcl
 
@@ -135,75 +139,121 @@ proc json_ps {text pattern} {
     return [expr {$value * 1e12}]
 }
 
-# Required time at the pin less the clock pin's late arrival, at SS
+proc json_pin_arrival {text pin} {
+    set at [string first "\"pin\": \"$pin\"" $text]
+    if {$at < 0} {
+        error "eco_vt: a path report does not pass $pin"
+    }
+    return [json_ps [string range $text $at end] {"arrival": ([-0-9.eE+]+)}]
+}
+
+proc json_clock_arrival {text key} {
+    set at [string first "\"$key\": \[" $text]
+    set end [string first "\]" $text $at]
+    set arrivals [regexp -all -inline {"arrival": ([-0-9.eE+]+)} [string range $text $at $end]]
+    if {$at < 0 || ![llength $arrivals]} {
+        error "eco_vt: no $key in a path report"
+    }
+    return [expr {[lindex $arrivals end] * 1e12}]
+}
+
 proc output_figure {pin} {
     global setup_corner
     set text [path_json -through $pin -path_delay max -corner $setup_corner]
     if {![string match *data_arrival_time* $text]} {
         return {}
     }
-    set at [string first "\"pin\": \"[get_full_name $pin]\"" $text]
-    if {$at < 0} {
-        error "eco_vt: the path report through [get_full_name $pin] does not pass it"
-    }
-    set arrival [json_ps [string range $text $at end] {"arrival": ([-0-9.eE+]+)}]
-    set start [string first "\"source_clock_path\": \[" $text]
-    set end [string first "\]" $text $start]
-    set clock_arrivals [regexp -all -inline {"arrival": ([-0-9.eE+]+)} [string range $text $start $end]]
-    if {$start < 0 || ![llength $clock_arrivals]} {
-        error "eco_vt: no source clock path through [get_full_name $pin]"
-    }
-    set launch [expr {[lindex $clock_arrivals end] * 1e12}]
-    set slack [json_ps $text {"slack": ([-0-9.eE+]+)}]
-    return [expr {$arrival + $slack - $launch}]
+    set arrival [json_pin_arrival $text [get_full_name $pin]]
+    return [expr {$arrival + [json_ps $text {"slack": ([-0-9.eE+]+)}] - [json_clock_arrival $text source_clock_path]}]
 }
 
-proc feeds_partition {pin} {
-    global setup_corner hardened
-    set end [lindex [find_timing_paths -through $pin -path_delay max -corner $setup_corner] 0]
-    set cell [get_cells -of_objects [[$end path] pin]]
-    return [expr {[get_property $cell ref_name] eq $hardened}]
+proc link_figure {pin start} {
+    global setup_corner
+    set text [path_json -to $pin -path_delay max -corner $setup_corner]
+    set launch [expr {[json_pin_arrival $text $start] - [json_clock_arrival $text source_clock_path]}]
+    set capture [json_clock_arrival $text target_clock_path]
+    set credit [json_ps $text {"crpr": ([-0-9.eE+]+)}]
+    return [expr {[json_pin_arrival $text [get_full_name $pin]] - $launch - $capture - $credit}]
 }
 
-set output_pins {}
+proc is_partition {pin} {
+    global hardened
+    return [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $hardened}]
+}
+
+# Committed setup budget of every partition pin
+set budget_of [dict create]
 foreach budget [budget_lines constraints/dpe_part.budgets.tcl] {
     lassign $budget direction clock bound value ports
-    if {$direction ne "output" || $bound ne "max"} continue
-    set needed [expr {[get_property [get_clocks $clock] period] - $setup_uncertainty_ps \
-        + [dict get $insertion $clock ss] - $value + $output_margin_ps}]
+    if {$bound ne "max"} continue
     foreach instance $part_instances {
         foreach pattern $ports {
             foreach pin [get_pins $instance/$pattern] {
-                if {[get_property $pin arrival_max_rise] < -1e30 || [feeds_partition $pin]} continue
-                lappend output_pins [list $pin $needed $value]
+                dict set budget_of [get_full_name $pin] [list $clock $value]
             }
         }
     }
 }
-set output_short {}
-foreach entry $output_pins {
-    lassign $entry pin needed value
-    set name [get_full_name $pin]
-    for {set round 0} {$round < 20} {incr round} {
-        set figure [output_figure $pin]
-        if {$figure eq "" || $figure >= $needed} break
+
+# Outputs that a top register captures, and links by their far pin
+set checks {}
+dict for {name entry} $budget_of {
+    lassign $entry clock value
+    set pin [get_pins $name]
+    if {[get_property $pin arrival_max_rise] < -1e30} continue
+    set period [get_property [get_clocks $clock] period]
+    if {[get_property $pin direction] eq "output"} {
         set end [lindex [find_timing_paths -through $pin -path_delay max -corner $setup_corner] 0]
+        if {$end eq "" || [is_partition [[$end path] pin]]} continue
+        set floor [expr {$period - $setup_uncertainty_ps + [dict get $insertion $clock ss] - $value + $budget_margin_ps}]
+        lappend checks [list output $name {} $floor]
+        continue
+    }
+    set text [path_json -to $pin -path_delay max -corner $setup_corner]
+    if {![regexp {"startpoint": "([^"]*)"} $text -> start] || [lindex [split $start /] 0] ni $part_instances} continue
+    if {![dict exists $budget_of $start]} {
+        error "eco_vt: $start drives $name and has no budget"
+    }
+    set smaller [expr {min($value, [lindex [dict get $budget_of $start] 1])}]
+    set ceiling [expr {2 * ($smaller - $budget_margin_ps) - $period + $setup_uncertainty_ps}]
+    lappend checks [list link $name $start $ceiling]
+}
+
+set budget_short {}
+set budget_report [open $report_dir/5_eco_vt_budgets.rpt w]
+puts $budget_report "# kind, partition pin, launching pin of a link, ps to spare on the budget after the $budget_margin_ps ps margin"
+foreach check $checks {
+    lassign $check kind name start bound
+    set pin [get_pins $name]
+    for {set round 0} {$round < 20} {incr round} {
+        if {$kind eq "output"} {
+            set short [expr {$bound - [output_figure $pin]}]
+            set end [lindex [find_timing_paths -through $pin -path_delay max -corner $setup_corner] 0]
+        } else {
+            set short [expr {[link_figure $pin $start] - $bound}]
+            set end [lindex [find_timing_paths -to $pin -path_delay max -corner $setup_corner] 0]
+        }
+        if {$short <= 0} break
         set count [swap_path $end]
         sta::find_timing
-        puts [format "eco_vt: %s %.1f ps short of its budget of %.0f ps, %d cells to SLVT" \
-            $name [expr {$needed - $figure}] $value $count]
+        puts [format "eco_vt: %s %s %.1f ps short of its budget and margin, %d cells to SLVT" $kind $name $short $count]
         if {!$count} break
     }
     if {$round} {
-        puts [format "eco_vt: %s now %.1f ps within its budget and margin" $name [expr {$figure - $needed}]]
+        puts [format "eco_vt: %s %s now %.1f ps within" $kind $name [expr {-$short}]]
     }
-    if {$figure ne "" && $figure < $needed} {
-        lappend output_short [format "%s %.1f ps" $name [expr {$needed - $figure}]]
+    if {$short > 0} {
+        lappend budget_short [format "%s %.1f ps" $name $short]
     }
+    # A link's figure spends both budgets, so half of its shortfall falls on each.
+    set spare [expr {$kind eq "link" ? -$short / 2 : -$short}]
+    puts $budget_report [format "%-6s %-28s %-28s %7.1f" $kind $name [expr {$start eq "" ? "-" : $start}] $spare]
 }
-puts "eco_vt: [llength $output_pins] partition output pins checked against their budgets"
-if {[llength $output_short]} {
-    puts "eco_vt: short of budget and margin after the swaps: [join $output_short {, }]"
+close $budget_report
+set links [llength [lsearch -all -index 0 $checks link]]
+puts "eco_vt: [expr {[llength $checks] - $links}] partition outputs and $links links checked against their budgets"
+if {[llength $budget_short]} {
+    puts "eco_vt: short of budget and margin after the swaps: [join $budget_short {, }]"
 }
 
 set setup_after [worst_setup]
