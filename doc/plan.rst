@@ -293,9 +293,19 @@ from ``u_part1`` to ``u_part2``, 9 ps over. That link crosses from the west
 arm of the partition clock branch to the east arm, which arrived 23.6 ps
 earlier. With the arms balanced (top-route-9) the link has 3 ps to spare,
 but the east partitions' outputs into the top lost about 30 ps, and
-``bank_done``'s output from ``u_part7`` is 4 ps over its budget. Neither
-the partitions' outputs nor the links are bound to their budgets by a check
-in the top's flow yet.
+``bank_done``'s output from ``u_part7`` came out 4 ps over its budget.
+
+The outputs and the links are therefore held in the top's Vt round
+(``flow/lovage_dpe/eco_vt.tcl``), the last stage that changes cells. It
+counts every partition output that a top register captures, and every link,
+as ``tools/port_budgets.tcl`` does, with the extraction of the slew round.
+Where one comes within 3 ps of its budget, the top's cells on the worst path
+through the pin move to their SLVT twins, which keep the outline and the pin
+shapes, so no wire changes. On top-route-10 this moved three cells on
+``u_part7``'s ``bank_done`` path, which then had 38 ps to spare, and found
+every link clear of the margin (scan chain 7's link least, 3.8 ps). A
+shortfall that the swaps cannot mend is only listed in the stage's log, and
+``make check-budgets`` remains the check of record.
 
 Bus routing
 -----------

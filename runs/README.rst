@@ -239,3 +239,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 judged in sign-off (both levels)
      - 6,890 (partition) and 4,798 (top) in sign-off
      - ``release_3.rst``
+   * - top-route-10
+     - ``lovage_dpe``
+     - rebuilt from the Vt round on top-route-9's slew round, which now holds the partitions' outputs and links to their budgets; GDS, whole sign-off run: SIGNOFF PASS (30); bus plan held; 42 of 42 port budgets
+     - +24.4 in sign-off; +7.1 flat across both levels
+     - 0
+     - +6.1 in sign-off; +6.1 flat (FF)
+     - none left by global route
+     - 0 judged in sign-off (436 of 2,178 windows)
+     - 4,798 in sign-off
+     - ``top_route_10.rst``
