@@ -229,10 +229,19 @@ Pass 2. For k = 0 to n-1 (n is the gate's length) with pulse
 2. rotate each by ``-((code[q(k)] << 8) + theta(k))``, giving ``b[k]``;
 3. notch: ``c[k] = (w0*b[k] + w1*b[k-1] + w2*b[k-2]) >>> 1``, with
    ``b[-1] = b[-2] = b[0]`` for each polarization;
-4. rotate each by ``((code[q(k)] - code[q(k-1)]) << 8) + theta(k)``, giving
-   ``d[k]``, the recohered second trip.
+4. rotate each by ``((code[q(m)] - code[q(m-1)]) << 8) + theta(m)``, giving
+   ``d[k]``, the recohered second trip. ``m = max(k - 1, 0)``, the pulse of
+   the notch's centre tap, when tap 1 or tap 2 has a non-zero magnitude code,
+   and ``m = k`` when both are zero.
 
-``q(-1)`` is ``(first - 1) mod 128``. Pass 2 of a gate starts once its
+``q(-1)`` is ``(first - 1) mod 128``. Step 4 recoheres the second trip of
+the pulse whose angle it uses, so the other taps keep a code residue. With a
+code whose pulse-to-pulse step changes linearly, such as SZ(8/64), that
+residue is a frequency offset of equal size and opposite sign on taps 0 and 2.
+The second trip's ``vel`` is therefore unbiased for the notches with
+``w0 = w2`` (among them 1, -2, 1) and for those with ``w1 = w2 = 0`` (among
+them the bypass, the reset value). Other notches bias it: 1, -1, 0 by
+``n / (2M)`` turn for an SZ(n/M) code. Pass 2 of a gate starts once its
 ``phi_d`` is known and pass 2 of the previous gate has finished. The settings
 (code table and notch) are read when each operation is done.
 
@@ -423,14 +432,19 @@ shared by both trips):
     z     = sat16((((lh + e) * 3083) >> 16) + z_offset)
     zdr   = sat16((((lh - lv) * 3083) >>> 16) + zdr_offset)
     vel   = (-phi1) mod 65536
-    dd    = max(ls - l1, 0)
+    dd    = max(ls - l1 - 47, 0)
     width = 0 if dd == 0 else usat16(exp2q((log2q(dd) >>> 1) + 16556))
     rho   = usat16(exp2q(l2 - ((lh + lv) >>> 1) + 30720))
     phidp = (phi2 + phidp_offset) mod 65536
 
 ``s1`` and ``s2`` are the normalization shifts of the two vectorings, whose
-inputs are 33-bit sums. 1474 is ``round(log2(1.6467602579) * 2048)``, the
-CORDIC gain, 3083 is ``round(10 log10(2) * 32 * 32)``, 16556 is
+inputs are 33-bit sums. 47 is ``round(2048 * log2(64 / 63))``: the power sums
+of a complete gate have 64 samples and its lag-1 sums 63 products, so ``dd``
+is ``2048 * log2(S / |R1|)`` of the mean power ``S`` and the mean lag-1
+product ``R1``. The engine does not know a gate's length, so for a gate
+with ``short`` set and n samples, ``width`` is that of a 64-sample gate: its
+``dd`` reads high by ``2048 * (log2(n / (n - 1)) - log2(64 / 63))``. 1474 is
+``round(log2(1.6467602579) * 2048)``, the CORDIC gain, 3083 is ``round(10 log10(2) * 32 * 32)``, 16556 is
 ``round(2048 * log2(32768 * (sqrt(2) / pi) * sqrt(ln 2 / 2048)))`` and 30720 is
 ``15 << 11``.
 

@@ -33,6 +33,7 @@ POWER_LIMIT = (1 << 31) - 1
 CORDIC_GAIN_LOG = 1474
 DB_SCALE = 3083
 WIDTH_CONSTANT = 16556
+LAG1_COUNT_LOG = 47
 RHO_CONSTANT = 15 << 11
 TRIP2_POWER_OFFSET = 8192
 
@@ -257,12 +258,23 @@ def doppler_phase(sums):
 def pass2(raw, first, phi_d, code, notch_registers):
     """Derotate, notch and recohere a stored dwell, giving d_h[k] and d_v[k]."""
     weights = notch_weights(notch_registers)
+    # Step 4 recoheres at pulse m: the notch's centre tap, max(k - 1, 0), when
+    # tap 1 or tap 2 is in use, else the newest tap, k.
+    centre = weights[1] != 0 or weights[2] != 0
+
+    def recohered(k):
+        return max(k - 1, 0) if centre else k
+
+    angles = []
+    for m in range(len(raw)):
+        pulse = (first + m) % PULSE_COUNT
+        previous_pulse = (first + m - 1) % PULSE_COUNT
+        angles.append((code_angle(code[pulse]) - code_angle(code[previous_pulse]) + m * phi_d) % 65536)
     history = [None, None]
     d_h = []
     d_v = []
     for k, sample in enumerate(raw):
         pulse = (first + k) % PULSE_COUNT
-        previous_pulse = (first + k - 1) % PULSE_COUNT
         theta = (k * phi_d) % 65536
 
         b = rotate_pair(sample, -(code_angle(code[pulse]) + theta), STEP2_BITS)
@@ -277,8 +289,7 @@ def pass2(raw, first, phi_d, code, notch_registers):
             c.append(notch(b[polarization], previous, before_previous, weights))
             history[polarization] = [b[polarization], previous]
 
-        step = code_angle(code[pulse]) - code_angle(code[previous_pulse]) + theta
-        d = rotate_pair(c, step, STEP4_BITS)
+        d = rotate_pair(c, angles[recohered(k)], STEP4_BITS)
         d_h.append(d[0])
         d_v.append(d[1])
     return d_h, d_v
@@ -335,7 +346,7 @@ def trip_moments(words, trip, settings):
     z = sat16((((lh + e) * DB_SCALE) >> 16) + settings.z_offset())
     zdr = sat16((((lh - lv) * DB_SCALE) >> 16) + settings.zdr_offset())
     vel = (-phi1) % 65536
-    dd = max(ls - l1, 0)
+    dd = max(ls - l1 - LAG1_COUNT_LOG, 0)
     width = 0 if dd == 0 else usat16(exp2q((log2q(dd) >> 1) + WIDTH_CONSTANT))
     rho = usat16(exp2q(l2 - ((lh + lv) >> 1) + RHO_CONSTANT))
     phidp = (phi2 + settings.phidp_offset()) % 65536

@@ -198,8 +198,11 @@ def test_empty_gate_beat_by_hand():
     assert len(beats) == 16
     trip1 = dpe.unpack_beat(beats[10])
     assert trip1["gate_seq"] == 5
-    # Zero sums: lh = lv = 14, ls = 2062, l1 = l2 = 14 - 1474, the zero vector at angle 18183
-    assert trip1 == {"z": 0, "zdr": 0, "vel": 65536 - 18183, "width": 16033,
+    # Zero sums: lh = lv = 14, ls = 2062, l1 = l2 = 14 - 1474, the zero vector at angle 18183;
+    # dd = 2062 - (14 - 1474) - 47 = 3475, log2q(dd) = 11 * 2048 + 1427 + LOGC[22] = 24088, and
+    # exp2q(12044 + 16556) = EXPT[61] >> 2
+    assert dpe.log2q(3475) == 24088 and dpe.EXPT[61] >> 2 == 15860
+    assert trip1 == {"z": 0, "zdr": 0, "vel": 65536 - 18183, "width": 15860,
                      "rho": 39392 >> 1, "phidp": 18183, "trip": 0, "gate_seq": 5,
                      "flags": dpe.SHORT | dpe.EMPTY | dpe.H_FLOOR | dpe.V_FLOOR}
 

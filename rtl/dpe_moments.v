@@ -263,19 +263,23 @@ module dpe_moments (
 
     // Magnitude logarithms
     // The CORDIC gives the shift with its magnitude, three cycles before the logarithm.
+    // log_lag1_total is the same logarithm plus 47, round(2048 * log2(64 / 63)): the lag-1
+    // sum of a complete gate has 63 products where the power sum has 64 samples.
     reg  [14:0] shift_delay;
     reg  [17:0] log_magnitude_total;
+    reg  [17:0] log_lag1_total;
 
     always @(posedge clk) begin
         shift_delay <= {shift_delay[9:0], shift};
         log_magnitude_total <= {1'b0, log_result} + {2'b00, shift_delay[14:10], 11'd0} - 18'd1474;
+        log_lag1_total <= {1'b0, log_result} + {2'b00, shift_delay[14:10], 11'd0} - 18'd1427;
     end
 
     // Spread of the lag-1 estimate, at steps 32 and 34
     wire signed [18:0] total_wide = {2'b00, log_total1};
-    wire signed [18:0] magnitude_wide = {log_magnitude_total[17], log_magnitude_total};
-    wire               spread_none = total_wide <= magnitude_wide;
-    wire [16:0] spread_diff = log_total1 - log_magnitude_total[16:0];
+    wire signed [18:0] lag1_wide = {log_lag1_total[17], log_lag1_total};
+    wire               spread_none = total_wide <= lag1_wide;
+    wire [16:0] spread_diff = log_total1 - log_lag1_total[16:0];
     reg         spread_none1;
     reg         spread_none2;
 

@@ -58,6 +58,9 @@ module dpe_part #(
     wire [2:0] tap0;
     wire [2:0] tap1;
     wire [2:0] tap2;
+    // Step 4 recoheres at the notch's centre tap once tap 1 or tap 2 has a
+    // non-zero magnitude code
+    wire       recohere_centre = (tap1[1:0] != 2'd0) || (tap2[1:0] != 2'd0);
     wire       settings_mark;
 
     dpe_ring_node u_ring_node (
@@ -182,6 +185,7 @@ module dpe_part #(
         .pass2_code       (pass2_code),
         .pass2_theta      (pass2_theta),
         .step4_angle      (step4_angle),
+        .recohere_centre  (recohere_centre),
         .vector_pending   (vector_pending),
         .vector_issue     (vector_issue),
         .angle_valid      (angle_valid),

@@ -31,6 +31,7 @@ module dpe_part_sequencer #(
     output reg  [7:0]  pass2_code,
     output reg  [15:0] pass2_theta,
     output wire [15:0] step4_angle,
+    input  wire        recohere_centre,
     input  wire        vector_pending,
     output wire        vector_issue,
     input  wire        angle_valid,
@@ -405,15 +406,21 @@ module dpe_part_sequencer #(
         end
     end
 
-    // Step-4 angle, carried until the notched sample comes back
+    // Step-4 angle, carried until the notched sample comes back. With tap 1
+    // or tap 2 in use we recohere at the notch's centre tap, so we take the
+    // previous slot's angle. Pass 2 runs a gate in consecutive slots, so that
+    // is the previous pulse of the same gate, and sample 0 keeps its own.
     wire [15:0] code_step = {pass2_code - code_before, 8'd0};
     wire [15:0] recohere_angle = code_step + pass2_theta;
+    reg  [15:0] previous_angle;
+    wire [15:0] step4_next = (recohere_centre && !token2_first[0]) ? previous_angle : recohere_angle;
 
     reg [16*STAGE_STEP4-1:0] step4_angles;
 
     always @(posedge clk) begin
         if (decide) begin
-            step4_angles <= {step4_angles[16*STAGE_STEP4-17:0], recohere_angle};
+            previous_angle <= recohere_angle;
+            step4_angles <= {step4_angles[16*STAGE_STEP4-17:0], step4_next};
         end
     end
 
