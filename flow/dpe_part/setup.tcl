@@ -3,7 +3,7 @@
 set design dpe_part
 set rtl_files [lsort [glob rtl/*.v]]
 set macro_names {fakeram_256x128 fakeram7_128x64}
-set threads 4
+set threads 8
 
 # clocks and corners
 set clock_period_ps 941
