@@ -28,19 +28,22 @@ Clocks and resets
 spine band and are unrelated. Both resets are asynchronous, active low, and
 synchronized inside. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with both clocks running.
-A core reset keeps the settings, so the host can load the code table while the
-core is held in reset.
+The ring has no ready, so the host must offer no ring byte at the first four
+``ring_clk`` edges after ``ring_rst_n`` rises. A core reset keeps the settings,
+so the host can load the code table while the core is held in reset.
 
 Configuration ring
 ------------------
 
 The host writes and reads registers with four-byte packets on the ring. A
 packet comes back at ``ring_out`` ten ring cycles after it went in (nine nodes
-and the output register), with the taken bit set if its node accepted it. A node that was busy, or whose core side
-was in reset, leaves the taken bit clear, and the host must send the packet
-again. Two packets to the same node need about five ring cycles between them to
-be taken both. A read returns the value fetched by the node's previous read, so
-the host reads a register by sending the same read twice.
+and the output register), with the taken bit set if its node accepted it. A
+node that was busy, or whose core side was in reset, leaves the taken bit
+clear, and the host must send the packet again. A node takes a second packet
+only when its byte 0 arrives nine or more ring cycles after the first packet's
+byte 0, which leaves five idle cycles after a four-byte packet. A read returns
+the value fetched by the node's previous read, so the host reads a register by
+sending the same read twice.
 
 In normal use the settings are loaded with the sample stream stopped. A
 settings write into a partition while gates are in flight marks those gates in

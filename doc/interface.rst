@@ -107,7 +107,9 @@ belong to the trip. ``gate_seq`` counts every gate, empty ones too, from 0
 after a core reset.
 
 The reflectivity proper adds a range correction, which the chip applies
-downstream. ``z`` here is the calibrated power of the trip.
+downstream. Trip 1's ``z`` is the calibrated power of the trip. Trip 2's ``z``
+is the power after the notch, so it includes the notch's power gain. The chip
+removes that gain downstream with the trip's range correction.
 
 
 Clocks, resets and what each reset does
@@ -132,10 +134,13 @@ A core reset therefore keeps all settings, and the ring stays usable while
 ``rst_n`` is low. Neither reset touches the pass-through, which belongs to the
 neighbours and keeps passing.
 
-While the core is in reset ``smp_ready`` and ``res_valid`` are low. While the
-ring is in reset ``ring_out_valid`` is low and ring bytes are ignored. Each
-partition's ring node, and the top node, passes packets on untaken while its
-core side is in reset.
+The synchronizers have two flops, and each can see a change at its reset pin
+one edge early or late. ``smp_ready`` and ``res_valid`` go low at the fourth
+``clk`` edge after ``rst_n`` falls, and ``ring_out_valid`` at the fourth
+``ring_clk`` edge after ``ring_rst_n`` falls, or one edge earlier or later.
+They stay low, and ring bytes are ignored, while the synchronized reset lasts.
+Each partition's ring node, and the top node, passes packets on untaken while
+its core side is in reset.
 
 Minimum lengths:
 
@@ -143,10 +148,12 @@ Minimum lengths:
 * ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, with both clocks
   running. Its core-side copy is then low for at least 38 ``clk`` cycles.
 
-The first transfer after a reset can be offered in the first cycle after the
-reset input rises. It is taken once the synchronized reset has ended: the
-first sample at the fifth ``clk`` edge after ``rst_n`` rises, and a ring byte
-at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
+A sample can be offered in the first cycle after ``rst_n`` rises. The first
+sample is taken at the fifth ``clk`` edge after ``rst_n`` rises, or one edge
+earlier or later. The ring has no ready, so the host must offer no ring byte
+at the first four ``ring_clk`` edges after ``ring_rst_n`` rises. The first
+byte is taken at the fifth edge. An earlier byte may or may not be taken, so
+a packet that starts earlier can be framed one byte off.
 
 
 Distributor and group alignment
@@ -281,9 +288,9 @@ An empty gate stores zero sums with its flags.
 
 Settings flag. A write to the code table or the notch marks every gate of
 that partition that has taken its first sample and not yet written its trip-2
-entry, at the ``clk`` cycle in which the write is applied. The core-side
-copy of a ring reset counts as such a write, because it returns the settings
-to their reset values under the gates in flight.
+entry, at the ``clk`` cycle in which the write is applied. Every ``clk``
+cycle of the core-side copy of a ring reset counts as such a write, because it
+returns the settings to their reset values under the gates in flight.
 
 
 Rotator arithmetic
@@ -357,12 +364,14 @@ after its trip-2 entry is in the SRAM.
 The engine reads a gate as four beats, ``brd_req_sel`` 0 to 3: trip 1 low,
 trip 1 high, trip 2 low, trip 2 high. A read always takes its SRAM in the
 cycle it needs it. A bank write that meets a read of the same SRAM waits in a
-holding register and is written in the next cycle without a read of that SRAM.
+holding register. The engine never reads one SRAM in two consecutive cycles, so
+a waiting write goes in the next cycle. A partition's reader must keep to this.
 
 An entry is reserved from its gate's first sample (or its empty-gate
 transfer) until the engine's sel 3 read of that address. A partition returns
-no credit while 252 or more entries are reserved, so that the up to four
-samples already on their way can each still open a gate.
+no credit while 252 or more entries are reserved, counting the entry that the
+consumed transfer opens, so that the up to four samples already on their way
+can each still open a gate.
 
 
 Partition ports
@@ -397,6 +406,14 @@ port                dir   bits  meaning
 Every input is sampled into a register and every output driven from one. A
 request present at the partition's pins in cycle t gives its beat at the pins
 in cycle t+3.
+
+A node sees ``cfg_rst_n`` through a ``clk`` register and a two-flop
+synchronizer in ``ring_clk``. It refuses packets from the fourth ``ring_clk``
+edge after ``cfg_rst_n`` falls at the latest. It takes them again from the
+fourth edge after ``cfg_rst_n`` rises at the latest, provided ``ring_rst_n``
+fell with it or no taken packet was being handed to the core side when it
+fell. Otherwise the node stays busy until the next ring reset. At the top
+``cfg_rst_n`` always comes with ``ring_rst_n``.
 
 At the top the read path is: engine request register (edge 0), two request
 stations (edges 1 and 2), partition input register (3), SRAM (4), partition
@@ -509,8 +526,10 @@ A taken packet is handed to the core side through a four-phase request and
 acknowledge handshake with two-flop synchronizers, the address and data held
 stable from request to acknowledge. The core side performs the write, or
 fetches the read value, in one ``clk`` cycle. A node is busy from taking a
-packet until its acknowledge has fallen again, about five ring cycles, so two
-back-to-back packets to one node always leave the second one untaken.
+packet until its acknowledge has fallen again. A node that took a packet takes
+the next packet for it whose byte 0 arrives nine or more ring cycles after that
+packet's byte 0 (five idle cycles after a four-byte packet). It passes on
+untaken any packet for it that arrives sooner.
 
 Partition registers (hops 1 to 8):
 
@@ -554,13 +573,16 @@ Where requests meet
 ================================= ===========================================================
 case                              outcome
 ================================= ===========================================================
-bank read and bank write, one     the read goes first; the write waits one cycle in its
-SRAM, one cycle                   holding register
+bank read and bank write, one     the read goes first, and the write goes in the next cycle
+SRAM, one cycle                   from its holding register
 dwell write (pass 1) and read     single port: one slot holds one write and one read, in
 (pass 2), one cycle               separate cycles; a write to an address still to be read
                                   waits
-settings write and gates in       the write is applied; every gate then in flight in that
-flight                            partition gets ``settings``
+partition settings write and      the write is applied; every gate then in flight in that
+gates in flight                   partition gets ``settings``
+engine settings write, or a       free. Each beat may use the old or the new value of each
+ring reset, and a gate in the     top register, and nothing marks it
+engine
 ring packet and a busy node       passed on untaken
 ring packet and a node whose      passed on untaken
 core side is in reset

@@ -113,9 +113,11 @@ nets cross it just west of the centre, which need about 37 um of M4 and M6 at
 half their tracks.
 
 Inside a partition the four bank SRAMs stand along the far edge in two facing
-pairs (MY and R0, pins toward a 12 um lane), the dwell SRAM is in the far
+pairs (MY and R0, pins toward a 20 um lane), the dwell SRAM is in the far
 corner, and the logic fills the band along the pin edge, where all 257 signal
-pins sit on M5. The north row is placed as drawn and the south row mirrored
+pins sit on M5. Each lane carries its pair's 534 signal nets to the logic on
+M3 and M5 alone, about 46 tracks a micron less the straps, so 20 um keeps it
+near 60% full. The north row is placed as drawn and the south row mirrored
 (MX), so both rows face the spine with their pins.
 
 Bank read path
@@ -130,7 +132,7 @@ edge  register
 ===== ===============================================
 0     engine request register (spine centre)
 1     request station 0 (spine centre)
-2     request station 1 (at the partition's column)
+2     request station 1 (spine centre)
 3     partition input register
 4     bank SRAM (address and control)
 5     partition output register
