@@ -119,6 +119,26 @@ close $handle
 set ::clock_tree_built [expr {[lindex [dict get $sources dpe_part] 0] eq "routed" && [lindex [dict get $sources lovage_dpe] 0] eq "routed"}]
 read_sdc constraints/lovage_dpe.$mode.sdc
 
+# The top's constraints name no SRAM, so we take the SRAMs' own derate from
+# the partition's constraints of the mode, as the partition's runs use it.
+set sram_derates {}
+set handle [open constraints/dpe_part.$mode.sdc]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^set_timing_derate\s.*fakeram} $line]} {
+        lappend sram_derates $line
+    }
+}
+close $handle
+if {[llength $sram_derates] != 2} {
+    stop "expected an early and a late SRAM derate in constraints/dpe_part.$mode.sdc, found [llength $sram_derates]"
+}
+if {[llength [get_lib_cells -quiet */fakeram*]] != 2} {
+    stop "the SRAM derate would not reach both SRAM cells"
+}
+foreach line $sram_derates {
+    eval $line
+}
+
 # Every partition's scan_en must carry the mode's value, low in functional
 # mode and high in shift.
 set scan_value [dict get {func 0 shift 1} $mode]
