@@ -245,10 +245,11 @@ Pass 2. For k = 0 to n-1 (n is the gate's length) with pulse
 the pulse whose angle it uses, so the other taps keep a code residue. With a
 code whose pulse-to-pulse step changes linearly, such as SZ(8/64), that
 residue is a frequency offset of equal size and opposite sign on taps 0 and 2.
-The second trip's ``vel`` is therefore unbiased for the notches with
-``w0 = w2`` (among them 1, -2, 1) and for those with ``w1 = w2 = 0`` (among
-them the bypass, the reset value). Other notches bias it: 1, -1, 0 by
-``n / (2M)`` turn for an SZ(n/M) code. Pass 2 of a gate starts once its
+The second trip's ``vel`` therefore carries no code bias for the notches
+with ``w0 = w2`` (among them 1, -2, 1) and for those with ``w1 = w2 = 0``
+(among them the bypass, the reset value). A 64-pulse gate still leaves a few
+tens of LSB with a notch (-47 in the model for 1, -2, 1 and SZ(8/64)).
+Other notches bias it: 1, -1, 0 by ``n / (2M)`` turn for an SZ(n/M) code. Pass 2 of a gate starts once its
 ``phi_d`` is known and pass 2 of the previous gate has finished. The settings
 (code table and notch) are read when each operation is done.
 

@@ -10,10 +10,10 @@ ci-model:
 	python3 model/test_model.py
 	python3 tests/gen_cases.py --check
 
-# Design, bench and coverage at both levels, and the top's mutants
+# Design, bench, coverage and mutants at both levels
 ci-function:
 	signoff run signoff/lovage_dpe.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/lovage_dpe
-	signoff run signoff/dpe_part.toml --only lock,design,bench,coverage -j 8 --out $(CI_OUT)/dpe_part
+	signoff run signoff/dpe_part.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/dpe_part
 
 # The partition through placement, held to its floorplan and scan targets
 ci-part-flow: dpe_part-place dpe_part-check

@@ -3,6 +3,7 @@
 import cmath
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -302,6 +303,80 @@ def test_bank_entries():
     assert address == 0
     assert beats[0] & 0xFFFFFFFF == gate.trip1[0]
     assert beats[3] >> 96 == gate.trip2[7]
+
+
+# Physics of noiseless tones
+
+# A width of zero with 20 LSB of dd, log2q's rounding and a margin
+TONE_WIDTH_LIMIT = 32768 * math.sqrt(2) / math.pi * math.sqrt(20 / 2048 * math.log(2))
+
+
+def sz_code():
+    return [16 * k * (k + 1) * (2 * k + 1) // 6 % 256 for k in range(128)]
+
+
+def rounded(value):
+    return round(value.real), round(value.imag)
+
+
+def tone_model(turns, amplitudes, code, notch, second_trip):
+    """One group of tones of turns a pulse, V = 0.7 H rotated by 0.5 rad, with every
+    partition holding the code and the notch. The second trip is coded by the previous
+    pulse's code."""
+    model = dpe.DpeModel()
+    for partition in range(dpe.PARTITIONS):
+        hop = dpe.HOP_OF_PARTITION[partition]
+        for pulse in range(128):
+            model.write(hop, pulse, code[pulse])
+        for tap in range(3):
+            model.write(hop, dpe.PARTITION_NOTCH + tap, notch[tap])
+
+    def values(gate, k):
+        coded = code[(k - 1) % 128] if second_trip else code[k]
+        h = amplitudes[gate] * cmath.exp(2j * math.pi * (turns[gate] * k + coded / 256))
+        return rounded(h), rounded(0.7 * h * cmath.exp(0.5j))
+
+    run(group_of(values), model)
+    return [dpe.unpack_beat(beat) for beat in model.take_beats()]
+
+
+def vel_error(vel, turns):
+    return (vel + round(turns * 65536) + 32768) % 65536 - 32768
+
+
+def test_second_trip_vel_through_notch():
+    # Taps 1, -2, 1 under SZ(8/64): recohering one tap alone puts vel 8192 off
+    turns = [0.1, -0.1, 0.25, -0.3, 0.4, -0.45, 0.03, -0.2]
+    beats = tone_model(turns, [10000] * 8, sz_code(), [0x2, 0x7, 0x2], True)
+    errors = [vel_error(beats[2 * gate + 1]["vel"], turns[gate]) for gate in range(8)]
+    assert all(abs(error) <= 400 for error in errors), errors
+
+
+def test_second_trip_vel_through_bypass():
+    turns = [0.1, -0.1, 0.25, -0.3, 0.4, -0.45, 0.03, -0.2]
+    beats = tone_model(turns, [10000] * 8, sz_code(), dpe.NOTCH_RESET, True)
+    errors = [vel_error(beats[2 * gate + 1]["vel"], turns[gate]) for gate in range(8)]
+    assert all(abs(error) <= 16 for error in errors), errors
+
+
+def test_tone_width_near_zero():
+    rng = random.Random(21)
+    widths = []
+    groups = [([0.1] * 8, [10000] * 8)]
+    for _ in range(3):
+        groups.append(([rng.uniform(-0.5, 0.5) for _ in range(8)],
+                       [rng.uniform(1000, 25000) for _ in range(8)]))
+    for turns, amplitudes in groups:
+        beats = tone_model(turns, amplitudes, [0] * 128, dpe.NOTCH_RESET, False)
+        for gate in range(8):
+            for trip in range(2):
+                beat = beats[2 * gate + trip]
+                assert abs(vel_error(beat["vel"], turns[gate])) <= 16, (gate, trip, beat)
+                widths.append(beat["width"])
+    assert max(widths) <= TONE_WIDTH_LIMIT, max(widths)
+
+    # log2q reads low as often as high, so most tones give dd of 0 or a few LSB
+    assert sum(widths) / len(widths) < 600, sum(widths) / len(widths)
 
 
 if __name__ == "__main__":

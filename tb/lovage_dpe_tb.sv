@@ -151,6 +151,12 @@ module lovage_dpe_tb;
   bit writes_done [$];
   bit concurrent_writes [$];
 
+  // Physical bounds, each on the beat line before it
+  int bound_line [$];
+  int beat_bound_first [$];
+  int beat_bound_count [$];
+  int bounds_expected;
+
   // Results of the current core-reset epoch
   int     expect_queue [$];
   int     expect_segment [$];
@@ -268,6 +274,7 @@ module lovage_dpe_tb;
   int concurrent_settings_writes;
   int ring_offset;
   int pt_checked;
+  int bounds_checked;
 
   // Reporting
   function automatic void fail(input string message);
@@ -366,6 +373,7 @@ module lovage_dpe_tb;
     int repeats;
     int gates;
     int line;
+    int previous_kind;
 
     for (int i = 0; i < CASE_LINES; i++) case_line[i] = '0;
     fd = $fopen(case_path, "r");
@@ -378,7 +386,9 @@ module lovage_dpe_tb;
     $readmemh(case_path, case_line);
 
     segment_total = 0;
+    kind = 0;
     for (line = 0; line < CASE_LINES; line++) begin
+      previous_kind = kind;
       kind = int'(case_line[line][131:128]);
       if (kind == 0) break;
       if (kind != 4 && segment_total == 0) begin
@@ -417,6 +427,8 @@ module lovage_dpe_tb;
         2: begin
           beat_line.push_back(line);
           beat_advance.push_back(0);
+          beat_bound_first.push_back(bound_line.size());
+          beat_bound_count.push_back(0);
           segment_beat_count[segment_total - 1]++;
         end
         8: begin
@@ -429,8 +441,20 @@ module lovage_dpe_tb;
             for (int i = 0; i < count; i++) begin
               beat_line.push_back(beat_line[first + i]);
               beat_advance.push_back(beat_advance[first + i] + r * gates);
+              beat_bound_first.push_back(beat_bound_first[first + i]);
+              beat_bound_count.push_back(beat_bound_count[first + i]);
+              bounds_expected += beat_bound_count[first + i];
             end
           segment_beat_count[segment_total - 1] += count * repeats;
+        end
+        6: begin
+          if (previous_kind != 2 && previous_kind != 6) begin
+            fail($sformatf("case entry %0d is a bound that follows no result beat", line + 1));
+          end else begin
+            bound_line.push_back(line);
+            beat_bound_count[beat_line.size() - 1]++;
+            bounds_expected++;
+          end
         end
         3: begin
           write_line.push_back(line);
@@ -604,6 +628,42 @@ module lovage_dpe_tb;
                    segment, (gate & 16'hffff), gate, trip + 1, field, expected, expected, got, got));
   endfunction
 
+  // A bound gives a field, a centre and a tolerance. vel and phidp are angles, so their
+  // distance from the centre is taken around the circle.
+  function automatic void check_bounds(input int index, input int segment, input int gate, input int trip,
+                                       input logic [127:0] got, input bit partial);
+    logic [131:0] entry;
+    int field;
+    longint centre;
+    longint value;
+    longint distance;
+    for (int i = 0; i < beat_bound_count[index]; i++) begin
+      entry = case_line[bound_line[beat_bound_first[index] + i]];
+      field = int'(entry[34:32]);
+      if (entry[127:35] != '0 || field > 5) begin
+        fail($sformatf("case entry %0d bounds field %0d", bound_line[beat_bound_first[index] + i] + 1, field));
+        continue;
+      end
+      if (partial) begin
+        fail($sformatf("segment %0d gate_seq %0d trip %0d: a ring reset changed the settings, so its %s bound cannot be checked",
+                       segment, (gate & 16'hffff), trip + 1, field_name(field)));
+        continue;
+      end
+      value = longint'(got[16 * field +: 16]);
+      centre = longint'(entry[31:16]);
+      if (field < 2) begin
+        value = longint'($signed(got[16 * field +: 16]));
+        centre = longint'($signed(entry[31:16]));
+      end
+      distance = value > centre ? value - centre : centre - value;
+      if ((field == 2 || field == 5) && distance > 32768) distance = 65536 - distance;
+      bounds_checked++;
+      if (distance > longint'(entry[15:0]))
+        fail($sformatf("PHYSICS segment %0d gate_seq %0d (gate %0d) trip %0d field %s expected %0d within %0d got %0d (off by %0d)",
+                       segment, (gate & 16'hffff), gate, trip + 1, field_name(field), centre, entry[15:0], value, distance));
+    end
+  endfunction
+
   function automatic void check_beat(input logic [127:0] got);
     int index;
     int segment;
@@ -676,6 +736,7 @@ module lovage_dpe_tb;
       for (int field = 0; field < 6; field++)
         if (got[16 * field +: 16] != want[16 * field +: 16])
           report_field(segment, gate, trip, field_name(field), want[16 * field +: 16], got[16 * field +: 16], bad);
+    check_bounds(index, segment, gate, trip, got, partial);
     if (partial) beats_partial++;
     else beats_exact++;
     if (bad) beats_bad++;
@@ -1601,7 +1662,8 @@ module lovage_dpe_tb;
                           samples_accepted, dummy_samples, ring_sent, writes_taken, reads_checked, reset_reads_checked),
                $sformatf("%0d reads skipped, %0d refused (%0d busy), %0d lost; %0d core and %0d ring resets; ",
                           reads_skipped, ring_untaken, busy_refusals, ring_lost, core_resets, ring_resets),
-               $sformatf("pass-through over %0d cycles; %0d errors", pt_checked, errors)};
+               $sformatf("%0d physical bounds checked; pass-through over %0d cycles; %0d errors",
+                          bounds_checked, pt_checked, errors)};
     $display("%s", summary);
     if (errors == 0) $display("BENCH PASS");
     $finish;
@@ -1713,7 +1775,7 @@ module lovage_dpe_tb;
     {flags_placed, flags_in_flight, flags_unplaced} = '0;
     {samples_accepted, dummy_samples, ring_sent, ring_untaken, ring_lost, busy_refusals} = '0;
     {writes_taken, reads_checked, reads_skipped, reset_reads_checked, core_resets, ring_resets} = '0;
-    {concurrent_settings_writes, ring_offset, pt_checked} = '0;
+    {concurrent_settings_writes, ring_offset, pt_checked, bounds_expected, bounds_checked} = '0;
     for (int i = 0; i < 4; i++) boundaries[i] = 0;
     for (int hop = 0; hop < HOPS; hop++) begin
       read_state[hop] = READ_AFTER_RESET;
@@ -1757,6 +1819,8 @@ module lovage_dpe_tb;
     ring_wait_idle();
     ring_flush_reads();
     if (expect_queue.size() != 0) fail($sformatf("%0d expected result beats never came", expect_queue.size()));
+    if (bounds_checked != bounds_expected)
+      fail($sformatf("%0d of the case's %0d physical bounds were never checked", bounds_expected - bounds_checked, bounds_expected));
     if (ring_offset > 0) $display("ring resets at %0d successive clk offsets across a transfer", ring_offset);
     repeat (200) @(negedge clk);
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench case files tests/cases/NAME.hex from the reference model."""
+"""Writes the testbench case files tests/cases/NAME.hex from the reference model,
+with physical bounds on the results of some gates."""
 
 import argparse
 import cmath
@@ -25,6 +26,7 @@ BEAT = 2
 WRITE = 3
 SEGMENT = 4
 READ = 5
+BOUND = 6
 REPEAT_SAMPLES = 7
 REPEAT_BEATS = 8
 
@@ -39,6 +41,7 @@ STEP_ROUNDS = 32
 FULL_SCALE = 32767
 MOST_NEGATIVE = -32768
 WIDEST_NOTCH = [0x2, 0x7, 0x2]
+BYPASS_NOTCH = [0x2, 0x0, 0x0]
 TWIDDLE = [cmath.exp(2j * math.pi * i / 64) for i in range(64)]
 
 
@@ -167,6 +170,88 @@ class ConstantGate:
         h = first + self.second_trip.h[k] * second
         v = first + self.second_trip.v[k] * second
         return quantize(h), quantize(v)
+
+
+# Physical bounds on moments
+#
+# These come from the echo alone, never from the model. A bound line in a case file
+# follows the beat that it judges, and the testbench checks the beat against it as
+# well as against the model.
+
+VEL = 2
+WIDTH = 3
+
+# Under an SZ code the notch's outer taps keep second-trip components 1/8 turn either
+# side of the tone. Over 63 lag products their cross terms leave one partial period,
+# worth a few hundred LSB of vel at most. Recohering one tap alone moves vel by 8192.
+NOTCHED_VEL_TOLERANCE = 400
+
+# A noiseless tone's vel carries only the CORDIC's few LSB of angle error
+TONE_VEL_TOLERANCE = 16
+
+# log2q is off by up to 14 LSB, so the engine's dd of a zero-width tone can read about
+# 16 (a width near 1050). 20 LSB keeps a margin and stays well below the 47 LSB that a
+# power and a lag-1 sum over different counts would add.
+WIDTH_LOG_SLACK = 20
+
+
+def doppler_vel(turns):
+    """vel of a tone whose phase advances by turns each pulse."""
+    return round(-turns * 65536) % 65536
+
+
+def pulse_pair_width(h, v, slack=0):
+    """Pulse-pair width of a sampled dual-polarization series, in units of v_N / 32768,
+    with slack LSB of 2048 * log2 added to log2(S / |R1|)."""
+    count = len(h)
+    power = sum(abs(x) ** 2 for x in h + v) / count
+    lag = sum(series[k] * series[k - 1].conjugate() for series in (h, v)
+              for k in range(1, count)) / (count - 1)
+    ratio = max(math.log(power / abs(lag)), 0) + slack / 2048 * math.log(2)
+    return 32768 * math.sqrt(2) / math.pi * math.sqrt(ratio)
+
+
+class ToneGate:
+    """A noiseless tone of turns a pulse, on the first trip (coded by code[pulse]) or the
+    second (coded by code[pulse - 1]), with V = 0.7 H rotated by 0.5 rad."""
+
+    skip_at = None
+
+    def __init__(self, turns, amplitude, second_trip):
+        self.turns = turns
+        self.amplitude = amplitude
+        self.second_trip = second_trip
+
+    def value(self, time, pulse, code):
+        coded = code[(pulse - 1) % 128] if self.second_trip else code[pulse]
+        h = self.amplitude * cmath.exp(2j * math.pi * (self.turns * time + coded / 256))
+        return quantize(h), quantize(0.7 * h * cmath.exp(0.5j))
+
+    def series(self):
+        """The tone as sampled, with the code taken off."""
+        h = []
+        v = []
+        for time in range(64):
+            pair = self.value(time, 0, [0] * 128)
+            h.append(complex(*pair[0]))
+            v.append(complex(*pair[1]))
+        return h, v
+
+    def bounds(self, trip):
+        """(field, centre, tolerance) for the beat of each trip."""
+        if self.second_trip:
+            if trip == 0:
+                return []
+            return [(VEL, doppler_vel(self.turns), NOTCHED_VEL_TOLERANCE)]
+        h, v = self.series()
+        centre = round(pulse_pair_width(h, v))
+        limit = math.floor(pulse_pair_width(h, v, WIDTH_LOG_SLACK))
+        return [(VEL, doppler_vel(self.turns), TONE_VEL_TOLERANCE),
+                (WIDTH, centre, limit - centre)]
+
+
+def gate_bounds(gate, trip):
+    return gate.bounds(trip) if hasattr(gate, "bounds") else []
 
 
 # Streams: a slot is (gate, time, pulse, start)
@@ -351,6 +436,7 @@ class Result:
         self.writes = 0
         self.reads = 0
         self.segments = 0
+        self.bounds = 0
 
 
 def run_case(name, segments):
@@ -395,11 +481,21 @@ def run_case(name, segments):
         for beat in beats:
             if dpe.unpack_beat(beat)["flags"] & dpe.SETTINGS:
                 raise ValueError(f"{name}: a gate carries the settings flag")
+        started = [slot[0] for slot in segment.slots + segment.tail if slot[3]]
+        bounded = any(gate_bounds(gate, trip) for gate in started for trip in (0, 1))
+        if bounded and (segment.repeats or len(beats) != 2 * len(started)):
+            raise ValueError(f"{name}: segment {index} cannot place its bounds on its beats")
         if segment.repeats:
             gates_in_block = sum(1 for slot in segment.slots if slot[3])
             result.lines += compress_beats(beats, 2 * gates_in_block, segment.repeats)
         else:
-            result.lines += [hex_line(BEAT, beat) for beat in beats]
+            for number, beat in enumerate(beats):
+                result.lines.append(hex_line(BEAT, beat))
+                if not bounded:
+                    continue
+                for field, centre, tolerance in gate_bounds(started[number // 2], number % 2):
+                    result.lines.append(hex_line(BOUND, field << 32 | centre << 16 | tolerance))
+                    result.bounds += 1
         result.beats += len(beats)
 
         for hop, address in segment.reads:
@@ -424,6 +520,7 @@ def replay(lines):
     problems = []
     samples = []
     beats = []
+    last_kind = None
 
     def close_segment(number):
         if model.take_beats() != beats:
@@ -434,6 +531,7 @@ def replay(lines):
             continue
         kind = int(line[0], 16)
         payload = int(line[1:], 16)
+        previous_kind, last_kind = last_kind, kind
 
         if kind == SEGMENT:
             if model is None:
@@ -459,6 +557,11 @@ def replay(lines):
                 samples += block
         elif kind == BEAT:
             beats.append(payload)
+        elif kind == BOUND:
+            if previous_kind not in (BEAT, BOUND):
+                problems.append(f"line {number}: a bound that follows no beat")
+            elif payload >> 32 > 5:
+                problems.append(f"line {number}: a bound on field {payload >> 32}")
         elif kind == REPEAT_BEATS:
             block = list(beats)
             gates = len(block) // 2
@@ -708,7 +811,27 @@ def case_overflow(rng):
 
     # The alternation on H of every partition, which needs the wide step-4 rotation too
     slots += dwell_slots([SwappedGate(full_scale_gate(index % 2)) for index in range(8)], 0)
-    return [Segment(FIRST, writes, slots, reads=settings_reads(writes, 8, rng))]
+    segments = [Segment(FIRST, writes, slots, reads=settings_reads(writes, 8, rng))]
+
+    # Noiseless first-trip tones through a zero code and the bypass, where both trips
+    # must give the tone's Doppler and a width near zero
+    writes = code_writes([0] * 128, [127], range(8))
+    writes += notch_writes([BYPASS_NOTCH] * 8)
+    writes += top_writes((0, 0, 0, 0))
+    tones = [ToneGate(turns, amplitude, False) for turns, amplitude in
+             ((0.1, 10000), (-0.37, 1500), (0.22, 25000), (-0.05, 4000),
+              (0.48, 18000), (-0.26, 7000), (0.33, 12000), (-0.14, 2500))]
+    segments.append(Segment(FIRST, writes, dwell_slots(tones, 0)))
+
+    # Second-trip tones under the SZ(8/64) code and the notch 1, -2, 1, where the trip-2
+    # vel must still be the tone's Doppler
+    code = sz_code()
+    writes = code_writes(code, [pulse for pulse in range(64) if code[pulse]], range(8))
+    writes += notch_writes([WIDEST_NOTCH] * 8)
+    tones = [ToneGate(turns, 10000, True)
+             for turns in (0.1, -0.1, 0.25, -0.3, 0.4, -0.45, 0.03, -0.2)]
+    segments.append(Segment(FIRST, writes, dwell_slots(tones, 0)))
+    return segments
 
 
 def case_short_gates(rng):
@@ -757,7 +880,7 @@ def main():
     failed = False
     os.makedirs(CASE_DIR, exist_ok=True)
     print(f"{'case':14} {'segments':>8} {'gates':>6} {'samples':>8} {'beats':>6} "
-          f"{'writes':>6} {'reads':>5} {'lines':>6}")
+          f"{'writes':>6} {'reads':>5} {'bounds':>6} {'lines':>6}")
     for seed, (name, make) in enumerate(CASES, start=1):
         if options.names and name not in options.names:
             continue
@@ -776,7 +899,7 @@ def main():
                 handle.write(text)
 
         print(f"{name:14} {result.segments:8} {result.beats // 2:6} {result.samples:8} "
-              f"{result.beats:6} {result.writes:6} {result.reads:5} {len(result.lines) - 1:6}")
+              f"{result.beats:6} {result.writes:6} {result.reads:5} {result.bounds:6} {len(result.lines) - 1:6}")
         for problem in problems:
             print(f"  {name}: {problem}")
             failed = True
