@@ -279,3 +279,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 (detailed route)
      - 6,939 (global route)
      - ``part_clock_1.rst``
+   * - part-mend-1
+     - ``dpe_part``
+     - the RTL of ``ffae275`` (second-trip recoherence at the notch's centre tap) from an empty build folder, eight threads; whole sign-off run: SIGNOFF PASS (28)
+     - +9.8
+     - 0
+     - +6.9
+     - none left by global route
+     - 0 (sign-off deck)
+     - 6,886
+     - ``part_mend_1.rst``
