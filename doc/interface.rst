@@ -411,10 +411,9 @@ in cycle t+3.
 A node sees ``cfg_rst_n`` through a ``clk`` register and a two-flop
 synchronizer in ``ring_clk``. It refuses packets from the fourth ``ring_clk``
 edge after ``cfg_rst_n`` falls at the latest. It takes them again from the
-fourth edge after ``cfg_rst_n`` rises at the latest, provided ``ring_rst_n``
-fell with it or no taken packet was being handed to the core side when it
-fell. Otherwise the node stays busy until the next ring reset. At the top
-``cfg_rst_n`` always comes with ``ring_rst_n``.
+fourth edge after ``cfg_rst_n`` rises at the latest. The partition needs
+``cfg_rst_n`` to fall only with ``ring_rst_n``, as the top drives them,
+because after a fall alone the node can stay busy until the next ring reset.
 
 At the top the read path is: engine request register (edge 0), two request
 stations (edges 1 and 2), partition input register (3), SRAM (4), partition
