@@ -325,7 +325,12 @@ shapes, so no wire changes. On top-route-10 this moved three cells on
 ``u_part7``'s ``bank_done`` path, which then had 38 ps to spare, and found
 every link clear of the margin (scan chain 7's link least, 3.8 ps). A
 shortfall that the swaps cannot mend is only listed in the stage's log, and
-``make check-budgets`` remains the check of record.
+``make check-budgets`` remains the check of record. The wire round after it
+(``flow/lovage_dpe/eco_wire.tcl``) takes the setup paths still under 5 ps,
+partition input budgets among them, and gives each of their nets with 40 um
+or more of horizontal wiring M6 for its long runs (see Bus routing). On
+top-mend-1 it took the bank read request path to ``u_part0`` and ``u_part4``
+from -4.9 and -2.0 ps to +73.2 and +76.1 ps on the final extraction.
 
 Bus routing
 -----------
@@ -347,7 +352,10 @@ driver, under an M4 guide that the route stage had followed. The slew
 round therefore takes every bus net that the ECO's route left with less than
 80% of its horizontal wiring on M4 and M6, and moves the long runs of its
 guides to M6 before it routes the block again. It lists the nets still off
-those layers after its own route.
+those layers after its own route, and the wire round after the Vt round
+(``flow/lovage_dpe/eco_wire.tcl``) moves their long runs to M6 in the same
+way, removes only their wires and routes them again, with the rest of the
+block's wiring kept. The stage stops if a bus net is still off the layers.
 
 ``make lovage_dpe-check`` holds the placed, the routed and the final top to
 the table. It judges every net of a bus, from a station register or a port

@@ -44,7 +44,7 @@ lovage_dpe-floorplan: $(TOP)/2_floorplan.odb
 lovage_dpe-place: $(TOP)/3_place.odb
 lovage_dpe-cts: $(TOP)/4_cts.odb
 lovage_dpe-route: $(TOP)/5_route.odb
-lovage_dpe-eco: $(TOP)/5_eco_vt.odb
+lovage_dpe-eco: $(TOP)/5_eco_wire.odb
 lovage_dpe-final: $(TOP)/6_final.odb
 lovage_dpe-gds: $(TOP)/6_final.gds
 lovage_dpe-report: $(TOP)/reports/6_final_timing.rpt
@@ -126,10 +126,18 @@ $(TOP)/5_eco_vt.odb: $(TOP)/5_eco_slew.spef FORCE
 	    -in $(TOP)/5_eco_slew_extract.stamp flow/lovage_dpe/eco_vt.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco_vt.tcl
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco_vt.odb FORCE
+# Last round by wiring alone: the long nets of the setup paths still under
+# the margin, and bus nets off M4 and M6, take M6 and are routed again
+$(TOP)/5_eco_wire.odb: $(TOP)/5_eco_vt.odb FORCE
+	@$(STAGE) $(TOP)/5_eco_wire.stamp -out $@ \
+	    -in $(TOP)/5_eco_vt.stamp $(TOP)/5_eco_slew_extract.stamp flow/lovage_dpe/eco_wire.tcl \
+	        flow/lovage_dpe/stations.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/eco_wire.tcl
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco_wire.odb FORCE
 	@$(STAGE) $(TOP)/6_final.stamp \
 	    -out $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef \
-	    -in $(TOP)/5_eco_vt.stamp flow/lovage_dpe/final.tcl flow/lovage_dpe/power_vias.tcl $(TOP_TIMING) $(TOP_OPEN) \
+	    -in $(TOP)/5_eco_wire.stamp flow/lovage_dpe/final.tcl flow/lovage_dpe/power_vias.tcl $(TOP_TIMING) $(TOP_OPEN) \
 	    -- $(TOP_ENV) $(OPENROAD) flow/lovage_dpe/final.tcl
 
 # The partition's GDS goes in under each instance; stand-ins leave it empty.

@@ -2,7 +2,7 @@ source flow/lovage_dpe/open.tcl
 source flow/lib/checks.tcl
 source flow/lovage_dpe/latency.tcl
 
-load_stage 5_eco_vt
+load_stage 5_eco_wire
 set ::clock_tree_built 1
 source flow/lovage_dpe/timing.tcl
 
