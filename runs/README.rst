@@ -289,3 +289,13 @@ that rests on the typical-only SRAM view is an estimate.
      - 0 (sign-off deck)
      - 6,886
      - ``part_mend_1.rst``
+   * - top-mend-1
+     - ``lovage_dpe``
+     - the top on the RTL of ``ffae275`` and part-mend-1's views, then the new wire round (long nets of the last short setup path and bus nets off M4 and M6 to M6); whole sign-off run: SIGNOFF PASS (30); flat timing and all 42 budgets pass, the clock targets fail
+     - +25.7
+     - 0
+     - +4.2
+     - none left by global route
+     - 0 (sign-off deck)
+     - 4,819
+     - ``top_mend_1.rst``
