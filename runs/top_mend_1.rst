@@ -124,7 +124,7 @@ round 1 and stopped on the two nets that the repeat now takes.
 Sign-off and the project's checks
 ---------------------------------
 
-From the checkout at ``607a84b``, with the build folder holding part-mend-1
+From the main checkout, with the files of ``607a84b`` and the build folder holding part-mend-1
 and the top after the wire round:
 
 - ``signoff run signoff/lovage_dpe.toml --out build/signoff/lovage_dpe.full
